@@ -1,0 +1,369 @@
+Besra-TC specification
+======================
+
+Besra-TC is one tensor core of a training accelerator, hardened in ASAP7 as a
+macro that abuts its east and west neighbours. A 256-bit operand stream of 32
+FP8 elements enters on the west edge, is registered once and leaves on the east
+edge for the next core in the row. Each vector is also written into a local
+ingress FIFO and broadcast to eight identical tiles. Each tile holds a
+32-element stationary operand and computes one exact 32-term dot product per
+cycle, which it adds into one of its FP32 accumulators. The stationary operands
+come from a 16 KB buffer of eight SRAM banks through a transpose crossbar, so an
+operand can be loaded as a row or as a column of a stored 32 x 32 block.
+Finished sums leave on the south edge.
+
+The design has two levels. ``besra_tile`` is a hardened partition,
+instantiated eight times as ``u_tile_0`` to ``u_tile_7``. ``besra_tc`` is the
+top and holds everything else, including the eight ``fakeram_256x64`` banks.
+
+Parameters
+----------
+
+============== ===== ==================================================
+Name           Value Meaning
+============== ===== ==================================================
+``NUM_ACC``    16    FP32 accumulators per tile, and the largest ``V``
+``STREAM_DEPTH`` 22  entries of the ingress FIFO
+============== ===== ==================================================
+
+Clocks, modes and resets
+------------------------
+
+============== =========== ====== =================================================
+Clock          Port        Period Logic
+============== =========== ====== =================================================
+``clk_core``   clk_core    1.0 ns stream, FIFO, issue, scheduler, banks, crossbar,
+                                  tiles, drain, core-domain registers
+``clk_fabric`` clk_fabric  2.0 ns AXI4-Lite slave and its registers, fill port
+============== =========== ====== =================================================
+
+Both clocks come from one source and are edge-aligned: every rising edge of
+``clk_fabric`` coincides with a rising edge of ``clk_core``. Paths between the
+two clocks are ordinary synchronous paths of 1 ns and carry no exception or
+synchronizer. In the ``scan_shift`` mode both clocks run at 5.0 ns with
+``test_mode`` and ``scan_en`` high. Every clock gate opens while ``scan_en`` or
+``test_mode`` is high.
+
+Flip-flops have no asynchronous set or reset. ``rst_core_n`` and
+``rst_fabric_n`` are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer in its own clock domain. Only control and valid state is
+reset; datapath registers are not.
+
+Core reset sequence
+^^^^^^^^^^^^^^^^^^^
+
+The synchronized core reset (``core_reset_early``) is registered into
+``clk_fabric`` at once, and the core logic itself is reset only four
+``clk_core`` cycles later (``core_reset``), so the fill port and the
+core-domain registers are closed before the logic behind them enters reset.
+On release the order is reversed: ``core_reset`` ends first and the fabric side
+reopens on the first ``clk_fabric`` edge at least one cycle later. Each tile's
+``rst_n`` is ``core_reset`` through one more register in the top, clocked by the
+free-running clock.
+
+While ``core_reset`` or a tile's ``rst_n`` is asserted, every root and leaf clock
+gate of that domain is open and ``hold`` is low, so every reset register sees
+clock edges.
+
+Minimum reset length
+^^^^^^^^^^^^^^^^^^^^
+
+Each reset pin must be held low for at least 32 ns (32 ``clk_core`` cycles,
+16 ``clk_fabric`` cycles) with both clocks running. This covers the two
+synchronizer flops, the four-cycle closing delay, the per-tile register, one
+gated edge and the ten-stage tile pipeline, with margin. A shorter pulse has no
+specified effect.
+
+Reset of one domain alone
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset alone (``rst_core_n`` low, ``rst_fabric_n`` high):
+
+* stops any running job, empties the ingress FIFO, the fill buffer, the drain
+  FIFO and every tile pipeline, and clears the credit counters and
+  ``ROW_CONTROL``;
+* drops every vector that arrives on ``stream_in_`` while the core domain is in
+  reset: it is neither stored nor passed east, and ``stream_out_valid`` is low;
+* holds ``stream_in_credit``, ``result_valid`` and ``fill_ready`` low, and
+  makes every AXI4-Lite write to a core-domain register answer SLVERR with no
+  effect, from the first ``clk_fabric`` edge after ``core_reset_early`` until
+  the core domain is out of reset;
+* keeps the fabric-domain registers (job shape and slice table) and the
+  contents of the banks.
+
+A fabric reset alone (``rst_fabric_n`` low, ``rst_core_n`` high):
+
+* returns the AXI4-Lite slave and the fabric-domain registers to their reset
+  values, and holds ``fill_ready``, ``axi_awready``, ``axi_wready`` and
+  ``axi_arready`` low while it lasts;
+* does not disturb a running job, the stream, the credits, ``ROW_CONTROL`` or
+  fill beats already accepted, because the core domain works from its own copy
+  of the job configuration, taken at START, and keeps ``ROW_CONTROL`` itself.
+
+Number formats and arithmetic
+-----------------------------
+
+Operands are OCP FP8. Each job selects the format of the stream operand and
+of the stationary operand separately.
+
+====== ==== ==== ========= ====================== =============================
+Format Exp  Man  Bias      Special codes          Largest finite
+====== ==== ==== ========= ====================== =============================
+E4M3   4    3    7         NaN: S.1111.111        448
+E5M2   5    2    15        Inf: S.11111.00,        57344
+                           NaN: S.11111.01/10/11
+====== ==== ==== ========= ====================== =============================
+
+E4M3 has no infinity. Both formats have subnormals (exponent field 0).
+
+Decode
+^^^^^^
+
+Each finite operand is written as ``(-1)^s * a * 2^(ea - 3)`` with a 4-bit
+integer significand ``a`` and exponent ``ea``:
+
+* E4M3: ``a = {e != 0, m[2:0]}``, ``ea = max(e, 1) - 7``, so ``ea`` is -6 to 8;
+* E5M2: ``a = {e != 0, m[1:0], 1'b0}``, ``ea = max(e, 1) - 15``, so ``ea`` is
+  -14 to 15.
+
+An operand is zero when ``a = 0``.
+
+Products
+^^^^^^^^
+
+Each of the 32 products is exact: ``M = a_x * a_w`` (8 bits, at most 225),
+``E = ea_x + ea_w`` (7-bit signed, -28 to 30), sign ``s = s_x ^ s_w``, and value
+``(-1)^s * M * 2^(E - 6)``.
+
+A product is NaN when either operand is NaN, or when one operand is infinite
+and the other is zero. It is infinite, with sign ``s``, when either operand is
+infinite and neither is NaN or zero.
+
+Block sum
+^^^^^^^^^
+
+The block of 32 products is NaN when any product is NaN or when it holds both
+a +infinity and a -infinity product. Otherwise it is infinite, with that sign,
+when any product is infinite. Otherwise it is finite:
+
+* ``emax`` is the largest ``E`` among the products with ``M != 0``. When every
+  ``M`` is zero the block sum is zero.
+* Each product is aligned to ``emax`` within a 24-bit window of 2 integer and
+  22 fraction bits: ``A = (M << 16) >> (emax - E)``, where bits shifted out are
+  dropped (truncation of the magnitude), and ``A = 0`` when ``emax - E >= 24``.
+* The sign is applied after truncation, and the 32 signed terms are added
+  exactly into a 30-bit two's-complement block sum ``B``.
+* The block's value is ``B * 2^(emax - 22)``.
+
+Products with ``M = 0`` and infinite or NaN products take no part in ``emax``.
+
+Accumulation
+^^^^^^^^^^^^
+
+Accumulator ``j`` of a tile starts each reduction at +0. Each block is added
+as ``acc = round(acc + block)``:
+
+* NaN in, or infinities of opposite sign, give NaN;
+* otherwise an infinite operand gives that infinity;
+* otherwise the exact sum ``X = acc + B * 2^(emax - 22)`` is rounded to FP32
+  with round-to-nearest-even. A result of zero is +0.
+
+Every NaN result is the canonical ``0x7FC00000``. FP32 results below the normal
+range are flushed to +0, and results beyond it become infinity. Neither can
+happen in this design, so the hardware has no logic for them:
+
+* every finite block sum is an integer multiple of ``2^-50`` (the smallest
+  ``emax`` is -28), and so is every accumulator value, because rounding a
+  multiple of ``2^-50`` whose magnitude is at least ``2^-50`` keeps it a multiple
+  of ``2^-50``. A nonzero result is therefore at least ``2^-50``;
+* a block sum is below ``32 * 225 * 2^24 < 2^37``, and a reduction adds at most
+  16 blocks, so ``|acc| < 2^41``.
+
+Stationary buffer
+-----------------
+
+The buffer holds 16 blocks of 32 x 32 FP8 elements. Element ``k`` of a row or
+vector is byte ``k``, at bits ``[8k+7:8k]``. Word ``w`` of a row is elements
+``8w`` to ``8w+7``.
+
+Word ``w`` of row ``r`` of block ``b`` is stored in bank ``(r + w) mod 8`` at
+address ``{b[3:0], w[1:0], r[4:3]}`` (``16b + 4w + r/8``). Byte ``i`` of the
+word is element ``8w + i``.
+
+Fill
+^^^^
+
+A fill beat carries one row: ``fill_addr[8:5]`` is the block and
+``fill_addr[4:0]`` the row. It writes its four words into banks ``r``,
+``r+1``, ``r+2`` and ``r+3`` (mod 8) in one cycle. Two beats can be written in
+the same cycle only when their rows differ by 4 mod 8, because only then are
+their banks disjoint.
+
+Load orientations
+^^^^^^^^^^^^^^^^^
+
+A slice's stationary operand is loaded into the eight tiles in four load beats
+``c = 0..3``. Every beat reads all eight banks at one address, so a beat never
+conflicts with itself. The slice names a block ``b`` and an offset ``o`` (0 to
+3), which is ``r0/8`` in row mode and ``c0/8`` in column mode.
+
+* Row mode: tile ``t`` receives row ``8o + t`` of block ``b``, so its element
+  ``k`` is ``block[8o + t][k]``. In beat ``c`` every bank reads address
+  ``{b, c, o}``, and tile ``t`` takes the whole word of bank ``(t + c) mod 8``
+  as its word ``c``.
+* Column mode: tile ``t`` receives column ``8o + t``, so its element ``k`` is
+  ``block[k][8o + t]``. In beat ``c`` every bank reads address ``{b, o, c}``,
+  and byte ``j`` of tile ``t``'s word ``c`` is byte ``t`` of the word from bank
+  ``(j + o) mod 8`` (row ``8c + j``).
+
+The crossbar is therefore a rotation by bank, followed in column mode by an
+8 x 8 byte transpose, and delivers 512 bits per cycle.
+
+Jobs
+----
+
+A job is described by the fabric-domain registers and started by a write of 1
+to ``START``. The core domain copies the job shape and the slice table when the
+job starts, so later writes take effect at the next start.
+
+======== =========================================================================
+Field    Meaning
+======== =========================================================================
+``V``    vectors per slice, 1 to ``NUM_ACC``; vector ``j`` uses accumulator ``j``
+``S``    slices per reduction, 1 to 16 (a reduction covers ``32 S`` terms)
+``R``    reductions in the job, 1 to 16
+``col``  0 loads rows, 1 loads columns
+``fx``   stream operand format: 0 E4M3, 1 E5M2
+``fw``   stationary operand format: 0 E4M3, 1 E5M2
+SLICE[i] block and offset of slice table entry ``i``, 0 to 15
+======== =========================================================================
+
+Reduction ``p`` (0 to ``R-1``) is made of slices ``s = 0 .. S-1``; slice ``s``
+of reduction ``p`` uses table entry ``(p*S + s) mod 16``. Each slice takes the
+next ``V`` vectors from the ingress FIFO, in stream order. For vector ``j`` of
+a slice, tile ``t`` forms the block sum of the vector with its stationary
+operand and adds it into its accumulator ``j``. Slice 0 of a reduction starts
+from +0. After slice ``S-1`` the accumulator is the tile's result for vector
+``j``.
+
+A job consumes ``R * S * V`` vectors and gives ``R * V`` result beats, in the
+order of ``p`` and then ``j``. Beat ``(p, j)`` carries tile ``t``'s result at
+``result_data[32t+31:32t]``, and ``result_last`` is high on beat ``(R-1, V-1)``.
+The job is done when that beat has been accepted. ``START`` with ``V`` outside
+1 to ``NUM_ACC``, ``S`` or ``R`` zero, or while a job runs, answers SLVERR and
+starts nothing.
+
+Accumulator spacing
+^^^^^^^^^^^^^^^^^^^
+
+Accumulator ``j`` is read in T7 and written at the end of T8, so two vectors
+that use the same accumulator must enter the tile at least two cycles apart.
+For ``V`` of 2 or more this holds by itself. For ``V`` = 1 the issue logic
+leaves one empty cycle after each vector.
+
+Stream and credits
+------------------
+
+A vector on ``stream_in_`` (``stream_in_valid`` high at a ``clk_core`` edge) is
+captured by two registers. The pass register drives ``stream_out_data`` and
+``stream_out_valid``, so the west-to-east latency is exactly one cycle, and the
+pass never stalls. The local register writes the ingress FIFO one cycle later.
+
+Flow control uses credits, one per FIFO entry of every core east of the
+sender. Each core keeps two counts: local entries freed and not yet returned,
+and credits received on ``stream_out_credit`` and not yet used. In each cycle in
+which both are nonzero (or the local count is nonzero and
+``ROW_CONTROL.last_core`` is set), the core asserts ``stream_in_credit`` for one
+cycle, from a register, and decrements both. A sender may send one vector for
+each credit it holds, and starts with none after reset.
+
+After its core reset ends, a core waits 16 ``clk_core`` cycles and then returns
+its ``STREAM_DEPTH`` initial credits, one per cycle, as freed local entries.
+The wait lets neighbours that leave reset up to 8 cycles apart all count every
+credit. The cores of a row and the row's stream source share one core reset,
+and its release must reach all of them within 8 cycles of each other. A
+vector that arrives while the FIFO is full is a protocol error by the sender:
+it is dropped from the FIFO, still passed east, and sets
+``STATUS.stream_overflow``.
+
+The credit round trip of a row of eight cores is 19 cycles (5 for one core and
+2 for each further core), so 22 entries let a row run at one vector per cycle
+even with a sender that registers each credit before using it.
+
+Tiles
+-----
+
+Each tile has one reduction tree over 32 products, a double-buffered
+32-element stationary register and ``NUM_ACC`` FP32 accumulators.
+
+====== ======================================================================
+Stage  Work
+====== ======================================================================
+T0     boundary registers for the vector, its tags, the load beat and ``hold``
+T1     decode both operands, 32 exact products with exponent and class
+T2     ``emax`` of the 32 products
+T3     align each product to ``emax``, truncate, apply the sign
+T4     carry-save reduction from 32 terms to 4
+T5     carry-save 4 to 2 and carry-propagate add: 30-bit ``B``, NaN and infinity
+T6     normalize the block sum
+T7, T8 FP32 add into accumulator ``j``, read in T7 and written at the end of T8
+T9     result register, loaded when the vector is the last of its reduction
+====== ======================================================================
+
+A vector captured in T0 at edge ``n`` gives its sum on ``sum_data`` in the
+cycle after edge ``n + 9``, unless ``hold`` intervenes.
+
+Stationary registers
+^^^^^^^^^^^^^^^^^^^^
+
+A load beat captured in T0 at edge ``m`` writes word ``load_word`` of the shadow
+register at edge ``m + 1``. On the edge where T0 captures a vector with
+``vec_swap`` set, the active register takes the shadow's contents, and that
+vector and every later one use the new operand. The top presents the swap
+vector no earlier than for capture at edge ``m + 2`` after the slice's last
+load beat, and presents no load beat of the next slice before the edge on
+which the swap vector is captured. The load path is never frozen by ``hold``.
+
+Hold
+^^^^
+
+``hold`` is registered in T0. While the registered ``hold`` is high, the vector
+path (T0 to T9 and the accumulators) keeps its contents: T0 captures nothing,
+and ``sum_valid`` is low. The top's vector register follows the same registered
+``hold``, so a vector on ``vec_`` stays presented until T0 captures it. Each
+result is presented on ``sum_valid`` for exactly one cycle.
+
+The top raises ``hold`` when the four-entry drain FIFO could not take every
+sum that can still arrive. The issue logic stops on the same edge as the tiles,
+so no vector is lost. A tile's root clock gate stays open while its ``hold``
+input or its registered ``hold`` is high, so the tile always sees the edge
+that clears it.
+
+Grant to stationary register
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A load beat passes five registers from its grant: the bank control register,
+the SRAM, the crossbar register, the tile's T0 load register and the shadow
+register. Grant to shadow register is five cycles, within the limit of seven.
+
+Scheduler
+---------
+
+In each cycle the scheduler grants one conflict-free bank set: either one load
+beat, which uses all eight banks, or one or two fill writes on disjoint banks.
+Load beats have priority. Fill beats are written in the order accepted. A load
+beat sees every fill write granted before it. Whether a load sees a fill beat
+that is accepted while the job runs is free, so software does not fill a block
+that a running job reads, and waits for ``STATUS.fill_busy`` to fall before it
+starts a job on blocks it has just filled.
+
+The loads of a slice are granted only after the swap vector of the slice
+before it has been captured by the tiles, tracked by the issue logic through
+the same ``hold`` sequence that the tiles see.
+
+Throughput
+----------
+
+With reductions of 64 terms or more (``S >= 2``) and ``V = 16``, the core
+sustains at least 0.95 vectors per cycle. The testbench's workload run measures
+it and prints ``FIGURE vectors_per_cycle``.
