@@ -97,7 +97,10 @@ Registers
 
 Registers are 32 bits wide at byte addresses on ``axi_``. Fields written with
 their byte strobe low keep their value. Reads always answer OKAY. Unmapped
-addresses read 0 and ignore writes, with OKAY.
+addresses read 0 and ignore writes, with OKAY. ``START`` reads 0. Writes to
+``ID`` and ``STATUS`` have no effect and answer OKAY, except that a write to
+``STATUS`` answers SLVERR during a core reset, as for every core-domain
+register.
 
 Fabric-domain registers are reset by ``rst_fabric_n``. Core-domain registers
 are reset by the core reset, and a write to one answers SLVERR, with no
@@ -120,7 +123,16 @@ every ``clk_fabric`` cycle. ``core_reset`` is 1 while the core domain is in
 reset. ``busy`` is 1 from an accepted START until the job's last result beat is
 taken. ``fill_busy`` is 1 while any accepted fill beat is not yet written to the
 banks. ``done`` is set when a job ends and cleared by the next START.
-``stream_overflow`` is sticky until the next core reset. All reset values are 0.
+``stream_overflow`` is sticky until the next core reset. Every field reads 0
+when the core domain leaves reset.
+
+Because the copy lags the core state, a read shows a START or a fill beat only
+after a short delay. A read whose address is taken after the OKAY response to
+a START write has been taken shows the new job (``busy`` = 1, or ``done`` = 1 if
+it has ended), never the ``done`` of the job before. A read whose address is
+taken two or more ``clk_fabric`` cycles after a fill beat is taken shows
+``fill_busy`` = 1 until that beat is written. An earlier read may show the
+state before.
 
 Where requests meet
 -------------------
@@ -140,6 +152,11 @@ START or ``ROW_CONTROL`` write during core reset    SLVERR, no effect, from the 
                                                     reset is synchronized until the core domain is out of reset.
 Fill beat during core reset                         Not accepted: ``fill_ready`` is low over the same window.
 Fill beat, AXI transfer during fabric reset         Not accepted: ready signals are low.
+Fabric reset ends while the core is in reset        ``fill_ready`` stays low and core-domain writes answer
+                                                    SLVERR until the core domain is out of reset.
+AXI read and write of one register on one edge      Order free: the read returns the old or the new value.
+``STATUS`` read just after START or a fill beat     Shows them after the delay stated for ``STATUS``, and may show
+                                                    the state before if read earlier.
 Vector on ``stream_in_`` during core reset          Dropped: neither stored nor passed east.
 Credits in flight across a core reset               Lost; both counts restart, the sender restarts from zero, and
                                                     initial credits follow 16 cycles after the reset ends.

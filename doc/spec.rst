@@ -19,12 +19,12 @@ top and holds everything else, including the eight ``fakeram_256x64`` banks.
 Parameters
 ----------
 
-============== ===== ==================================================
-Name           Value Meaning
-============== ===== ==================================================
-``NUM_ACC``    16    FP32 accumulators per tile, and the largest ``V``
-``STREAM_DEPTH`` 22  entries of the ingress FIFO
-============== ===== ==================================================
+================ ===== ==================================================
+Name             Value Meaning
+================ ===== ==================================================
+``NUM_ACC``      16    FP32 accumulators per tile, and the largest ``V``
+``STREAM_DEPTH`` 22    entries of the ingress FIFO
+================ ===== ==================================================
 
 Clocks, modes and resets
 ------------------------
@@ -61,6 +61,10 @@ reopens on the first ``clk_fabric`` edge at least one cycle later. Each tile's
 ``rst_n`` is ``core_reset`` through one more register in the top, clocked by the
 free-running clock.
 
+For the core-domain ports, the core domain is in reset from the first
+``clk_core`` edge at which ``core_reset_early`` is high until the first edge at
+which ``core_reset`` is low again.
+
 While ``core_reset`` or a tile's ``rst_n`` is asserted, every root and leaf clock
 gate of that domain is open and ``hold`` is low, so every reset register sees
 clock edges.
@@ -84,10 +88,12 @@ A core reset alone (``rst_core_n`` low, ``rst_fabric_n`` high):
   ``ROW_CONTROL``;
 * drops every vector that arrives on ``stream_in_`` while the core domain is in
   reset: it is neither stored nor passed east, and ``stream_out_valid`` is low;
-* holds ``stream_in_credit``, ``result_valid`` and ``fill_ready`` low, and
-  makes every AXI4-Lite write to a core-domain register answer SLVERR with no
-  effect, from the first ``clk_fabric`` edge after ``core_reset_early`` until
-  the core domain is out of reset;
+* holds ``stream_in_credit`` and ``result_valid`` low while the core domain is
+  in reset;
+* holds ``fill_ready`` low, and makes every AXI4-Lite write to a core-domain
+  register answer SLVERR with no effect, from the first ``clk_fabric`` edge
+  after ``core_reset_early`` rises until the first ``clk_fabric`` edge after
+  ``core_reset`` falls;
 * keeps the fabric-domain registers (job shape and slice table) and the
   contents of the banks.
 
@@ -99,6 +105,14 @@ A fabric reset alone (``rst_fabric_n`` low, ``rst_core_n`` high):
 * does not disturb a running job, the stream, the credits, ``ROW_CONTROL`` or
   fill beats already accepted, because the core domain works from its own copy
   of the job configuration, taken at START, and keeps ``ROW_CONTROL`` itself.
+
+Both resets together have both effects. When the fabric reset ends while the
+core domain is still in reset, ``fill_ready`` stays low and writes to
+core-domain registers answer SLVERR until the core domain is out of reset, as
+for a core reset alone. The fabric side's copy of the core reset state must
+therefore never take a reset value that shows the core as running. When the
+core reset ends first, the fabric side stays closed until the fabric reset
+ends.
 
 Number formats and arithmetic
 -----------------------------
@@ -367,3 +381,272 @@ Throughput
 With reductions of 64 terms or more (``S >= 2``) and ``V = 16``, the core
 sustains at least 0.95 vectors per cycle. The testbench's workload run measures
 it and prints ``FIGURE vectors_per_cycle``.
+
+Floorplan
+---------
+
+The macro is a rectangle of about 330 x 248 um with its long side east-west
+(aspect 1.33), and its outline is fixed at RTL freeze. The eight tiles stand
+in four columns and two rows. Between the rows a band of about 60 um holds the
+eight banks and every cell of the top, so the stream crosses the macro along
+the band and each tile meets the band along one edge.
+
+::
+
+            north: clocks, resets, fill, AXI4-Lite, scan
+         +--------------------------------------------------------------+
+         |      u_tile_0     u_tile_1   :   u_tile_2     u_tile_3       |
+         |                (flipped, pins face the band)                 |
+         |--------------------------------------------------------------|
+    west |  pass B0 B1 B2 B3  FIFO issue sched xbar drain  B4 B5 B6 B7  | east
+         |--------------------------------------------------------------|
+         |      u_tile_4     u_tile_5       u_tile_6     u_tile_7       |
+         |                     (pins face the band)                     |
+         +--------------------------------------------------------------+
+            south: results
+
+=============== ============= ===============================================
+Item            Size (um)     Placement
+=============== ============= ===============================================
+die             330 x 248     long side east-west
+tile            72 x 88       ``u_tile_0`` to ``u_tile_3`` north, west to east,
+                              ``u_tile_4`` to ``u_tile_7`` south
+channel         10 wide       between the tiles of a row, no cells
+band            330 x 60      between the two tile rows
+bank            16.72 x 42.0  B0 to B3 west of the centre logic, B4 to B7 east
+pin-edge strip  10 wide       beside the pin edge of every bank
+bank keep-out   2             on the three bank edges without pins
+edge margin     6             between the tiles and the die edge
+=============== ============= ===============================================
+
+The north row is flipped about the x axis, so every tile's pins face the band
+and one tile view serves both rows. The channels hold no cells. The centre
+channel of the north row (marked ``:``) carries the two clock trunks.
+
+From west to east the band holds the stream pass and local registers beside
+the west pins, banks B0 to B3, the centre logic and banks B4 to B7. The centre
+logic is the ingress FIFO, the issue logic, the scheduler, the crossbar, the
+drain, the AXI4-Lite slave with its registers, and the eight root clock gates.
+``fakeram_256x64`` has every signal pin on one long edge, on M4, so each bank
+stands with that edge upright and facing the centre logic. B4 to B7 keep their
+own orientation (pins west) and B0 to B3 are flipped about the y axis (pins
+east). The strip beside each pin edge holds the bank's control register and
+the buffers that fix hold on its inputs.
+
+Pins
+^^^^
+
+===== ================================================ ===== ===================================
+Edge  Ports                                            Pins  Placement
+===== ================================================ ===== ===================================
+west  ``stream_in_*``                                  258   over the band's height
+east  ``stream_out_*``                                 258   each at the offset, layer and width
+                                                             of its west partner
+north ``clk_core``, ``clk_fabric``                     2     north end of the centre channel
+north ``rst_*``, ``fill_*``, ``axi_*``, ``scan_*``,    457   along the edge
+      ``test_mode``
+south ``result_*``                                     259   along the edge
+===== ================================================ ===== ===================================
+
+The stream pins use a horizontal layer, the north and south pins a vertical
+one. Every pin has a buffer beside it. Each tile has its 380 pins on the edge
+that faces the band.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+=========== ======================================================================
+Layer       Use
+=========== ======================================================================
+M1 to M5    tile logic, power and pins, top logic in the band, bank pins on M4
+M6          the top's east-west buses over the tile rows, and power straps
+M7          fill from the north pins and results to the south pins, across the
+            tile rows, the clock trunks, and power straps
+M8 and M9   power only
+=========== ======================================================================
+
+About 1,500 east-west nets cross a cut through a bank, more than the tracks
+over and beside the bank can carry. The three 256-bit buses that span the band
+(the stream pass bus, the FIFO write bus and the broadcast trunk) therefore
+leave it and run on M6 over the tile rows, which the tiles leave free. The top's
+M6 straps are spaced to leave these buses room.
+
+Clock tree
+----------
+
+Both clock pins sit at the north end of the centre channel, and both trunks run
+down that channel on M7 to the centre of the band, with their buffers at the
+north edge and in the band. Each tile has its own root clock gate, a
+``besra_clock_gate`` at the centre of the band, and a buffered branch from it
+along the band to the tile's clock pin. A root gate is open while the tile has
+a vector, a load beat or a sum in flight, while its ``hold`` input or its
+registered ``hold`` is high, and while the core domain is in reset. Its test
+enable is ``scan_en | test_mode``.
+
+Synthesis infers the leaf gates from the register enables: one for each
+pipeline stage, each accumulator and each stationary word in the tile, and one
+for each enabled register group in the top. With no stream and no fill every
+root gate is closed, and this is how the idle power is held within 15% of
+full load.
+
+============================================== ==========
+Segment                                        Limit
+============================================== ==========
+``clk_core`` pin to a tile's clock pin,        350 ps
+root gate included
+tile clock pin to any flop of the tile         200 ps
+pin to any flop, both clocks                   595 ps
+skew between any two flops, top and tiles      100 ps
+============================================== ==========
+
+The top's own flops are balanced to the tiles' flops. ``clk_fabric`` is
+balanced to the same arrival, so the 1 ns paths between the two clocks see no
+more than the skew limit. The banks' clock pins are joined to the register tree
+after it is built, at a point whose arrival matches the registers that drive
+and capture each bank.
+
+Power grid
+----------
+
+========== ==================================================================
+Level      Grid
+========== ==================================================================
+tile       M1 and M2 rails along the rows, M5 straps, which are also the
+           tile's supply pins
+top        M1 and M2 rails in the band, M5 straps over its cells and the banks,
+           M6 and M7 straps over the whole die that reach the tiles' M5,
+           M8 and M9 straps, supply pins on M9
+========== ==================================================================
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. A tile may drop 1% from its M5 pins, and the top 2% from its
+M9 pins to the tiles' pins, its own cells and the banks. Each bank is taken as
+2 mW.
+
+Threshold voltages
+------------------
+
+LVT is the base flavour for flops, clock gates, clock buffers and logic. SLVT
+is used only where timing needs it, on at most 28% of the cells at each level,
+because the core's leakage is paid 1,024 times on the chip.
+
+Scan
+----
+
+Every flop is a scan flop, and the banks are not scanned. In the ``scan_shift``
+mode both clocks run at 5.0 ns from one source with ``test_mode`` and
+``scan_en`` high, and every clock gate is open.
+
+========== ====== ==================== ==================
+Level      Chains Ports                Flops per chain
+========== ====== ==================== ==================
+tile ``t`` 4      ``scan_in[4t+3:4t]`` about 900
+top        8      ``scan_in[39:32]``   about 1,000
+========== ====== ==================== ==================
+
+``scan_out`` is numbered as ``scan_in``. Chains are stitched by location after
+the first global placement, with both ends of each chain near its level's pin
+edge. A top chain may mix flops of both clocks, since both shift at the same
+period from one source. A pattern takes about 1,000 shift cycles, or 5 us.
+
+Sizes and margins
+-----------------
+
+Cell counts, flop counts, ``NUM_ACC``, the tile outline, the die and the chain
+lengths are estimates until the first synthesis gives the measured counts.
+Figures that rest on the ``fakeram_256x64`` abstract are estimates too. These
+are its outline and pin edge, and with them the band's size, its read time of
+218 ps with 50 ps setup and hold (from a single typical Liberty that serves
+every corner), and the 2 mW per bank.
+
+Tile outline
+^^^^^^^^^^^^
+
+A tile is planned at 27,000 cells, 3,600 of them flops. As scan flops of
+0.3645 um2 the flops take 1,312 um2. The other 23,400 cells average about
+0.10 um2, between a two-input NAND (0.058 um2) and a full adder (0.204 um2),
+which gives 2,363 um2. At 58% utilization the tile's 3,675 um2 of cells need
+6,336 um2, which is 72 x 88 um. The 380 tile pins take one 0.19 um slot each
+along the 72 um edge, about four M5 tracks.
+
+Band and die
+^^^^^^^^^^^^
+
+The band is the bank's height of 42.0 um with a strip of about 9 um above and
+below it. Each strip holds the 2 um keep-out and rows for the buffers that fix
+hold where the top's registers meet the tile pins, since the tiles' flops are
+clocked through the root gates and the top's are not.
+
+===================== ======================================= ========
+Dimension             Sum (um)                                Value
+===================== ======================================= ========
+die width             6 + 4 x 72 + 3 x 10 + 6                 330 um
+die height            6 + 88 + 60 + 88 + 6                    248 um
+aspect                330 / 248                               1.33
+banks across the band 8 x (16.72 + 10 + 2)                    230 um
+===================== ======================================= ========
+
+The aspect is within 1.2 to 1.4, and the 10 um channels are within the 12 um
+limit. The banks with their strips and keep-outs leave about 100 um of the
+band's width for the centre logic and the stream registers. The top is planned at
+18,000 cells and expected at about 25,000, because the ingress FIFO alone has
+5,632 flops. The west and east edges carry one stream pin every 0.23 um over
+the band, and the north edge one pin every 0.72 um.
+
+Credit round trip and stream depth
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With one core in the row, the sender can send on a returned credit five cycles
+after the vector that used it (capture, FIFO write, FIFO read, credit count and
+credit register). Each further core adds one pass register on the way east and
+one credit register on the way back, so a row of eight cores has a round trip
+of 5 + 7 x 2 = 19 cycles. A sender that registers each credit before it uses it
+adds one cycle, which gives 20. ``STREAM_DEPTH`` = 22 keeps two entries of
+margin over that, and costs 5,632 flops.
+
+Reset length
+^^^^^^^^^^^^
+
+=================================== ==============
+Step                                ``clk_core``
+                                    cycles
+=================================== ==============
+two-flop synchronizer               2
+closing delay of the fabric side    4
+per-tile reset register             1
+one gated edge                      1
+tile pipeline T0 to T9              10
+total                               18
+=================================== ==============
+
+The minimum of 32 ns (32 ``clk_core`` or 16 ``clk_fabric`` cycles) leaves 14
+cycles of margin on the core side. On the fabric side the two-flop
+synchronizer and the AXI4-Lite slave's registers need three of the 16
+``clk_fabric`` cycles.
+
+Clock insertion and IR drop
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's 350 ps runs from the north edge down the centre channel, through a
+root gate and along the band to the farthest tile, about 250 um of wire in all.
+The tile's 200 ps serves 3,600 flops under their leaf gates. Together they take
+550 ps of the 595 ps limit, and the remaining 45 ps covers the difference
+between a tile's own analysis and the flat analysis of the top. The IR drop
+limit is split as 1% in the tile and 2% in the top because the top carries the
+banks, the long straps to the tiles and the supply pins.
+
+Load latency
+^^^^^^^^^^^^
+
+A load beat passes five registers from its grant (Grant to stationary
+register), so it takes five cycles against the limit of seven.
+
+Drain FIFO depth
+^^^^^^^^^^^^^^^^
+
+Once the top registers ``hold``, the tiles capture it on the next edge, so two
+beats that the decision did not see can still be written into the drain FIFO.
+With ``result_ready`` high in every cycle the FIFO holds at most two beats, the
+one on ``result_data`` and the one written behind it. Four entries therefore
+take the beats in flight and let the drain run at one beat a cycle with
+``hold`` low.
