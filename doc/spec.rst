@@ -191,7 +191,7 @@ happen in this design, so the hardware has no logic for them:
   multiple of ``2^-50`` whose magnitude is at least ``2^-50`` keeps it a multiple
   of ``2^-50``. A nonzero result is therefore at least ``2^-50``;
 * a block sum is below ``32 * 225 * 2^24 < 2^37``, and a reduction adds at most
-  16 blocks, so ``|acc| < 2^41``.
+  31 blocks, so ``|acc| < 2^42``.
 
 Stationary buffer
 -----------------
@@ -244,8 +244,8 @@ job starts, so later writes take effect at the next start.
 Field    Meaning
 ======== =========================================================================
 ``V``    vectors per slice, 1 to ``NUM_ACC``; vector ``j`` uses accumulator ``j``
-``S``    slices per reduction, 1 to 16 (a reduction covers ``32 S`` terms)
-``R``    reductions in the job, 1 to 16
+``S``    slices per reduction, 1 to 31 (a reduction covers ``32 S`` terms)
+``R``    reductions in the job, 1 to 31
 ``col``  0 loads rows, 1 loads columns
 ``fx``   stream operand format: 0 E4M3, 1 E5M2
 ``fw``   stationary operand format: 0 E4M3, 1 E5M2
