@@ -480,7 +480,7 @@ class TestJob(ModelCase):
     def test_refused_shapes(self):
         core = filled_core(1)
         refused = 0
-        for shape in (model.job_shape(0, 1, 1), model.job_shape(17, 1, 1),
+        for shape in (model.job_shape(0, 1, 1), model.job_shape(model.NUM_ACC + 1, 1, 1),
                       model.job_shape(4, 0, 1), model.job_shape(4, 1, 0)):
             try:
                 core.run_job(shape, [0] * 16, [0] * 64)

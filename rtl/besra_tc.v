@@ -42,6 +42,7 @@ module besra_tc (
 );
 
   localparam STREAM_DEPTH = 22;
+  localparam NUM_ACC = 24;
 
   // RESET
   wire         core_reset;
@@ -144,7 +145,9 @@ module besra_tc (
   );
 
   // FABRIC REGISTERS
-  besra_tc_regs u_regs (
+  besra_tc_regs #(
+    .NUM_ACC (NUM_ACC)
+  ) u_regs (
     .clk                     (clk_fabric),
     .fabric_reset            (fabric_reset),
     .core_closed             (core_closed),

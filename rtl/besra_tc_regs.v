@@ -1,5 +1,7 @@
 // AXI4-Lite slave and the fabric-domain registers.
-module besra_tc_regs (
+module besra_tc_regs #(
+  parameter NUM_ACC = 24
+) (
   input  wire        clk,
   input  wire        fabric_reset,
   input  wire        core_closed,
@@ -88,7 +90,7 @@ module besra_tc_regs (
   assign write_core = write_low & ((axi_awaddr[4:2] == WORD_STATUS) | (axi_awaddr[4:2] == WORD_START) | (axi_awaddr[4:2] == WORD_ROW_CONTROL));
   assign start_request = write_low & (axi_awaddr[4:2] == WORD_START) & axi_wstrb[0] & axi_wdata[0];
   assign start_pending = (start_toggle != start_seen);
-  assign shape_invalid = (shape_vectors == 5'd0) | (shape_vectors > 5'd16) | (shape_slices == 5'd0) | (shape_reductions == 5'd0);
+  assign shape_invalid = (shape_vectors == 5'd0) | (shape_vectors > NUM_ACC) | (shape_slices == 5'd0) | (shape_reductions == 5'd0);
   assign start_refused = core_busy | start_pending | shape_invalid;
   assign slave_error = write_core & core_closed | start_request & start_refused;
   assign start_accepted = write_fire & start_request & ~core_closed & ~start_refused;

@@ -1,6 +1,6 @@
 // FP8 dot-product tile with a double-buffered stationary operand and FP32 accumulators.
 module besra_tile #(
-    parameter NUM_ACC = 16
+    parameter NUM_ACC = 24
 ) (
     input  wire         clk_core,
     input  wire         rst_n,
