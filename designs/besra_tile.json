@@ -59,7 +59,10 @@
    "+test=formats",
    "+test=vsweep",
    "+test=backpressure",
-   "+test=resets",
+   "+test=holdsweep",
+   "+test=reset_core",
+   "+test=reset_fabric",
+   "+test=reset_both",
    "+test=axi"
   ]
  },

@@ -22,7 +22,7 @@ Parameters
 ================ ===== ==================================================
 Name             Value Meaning
 ================ ===== ==================================================
-``NUM_ACC``      16    FP32 accumulators per tile, and the largest ``V``
+``NUM_ACC``      24    FP32 accumulators per tile, and the largest ``V``
 ``STREAM_DEPTH`` 22    entries of the ingress FIFO
 ================ ===== ==================================================
 

@@ -1,0 +1,1 @@
+tb/besra_reset_x_tb.sv

@@ -1,0 +1,1 @@
+tb/besra_row_tb.sv

@@ -1,0 +1,1 @@
+tb/besra_tc_tb.sv
