@@ -17,3 +17,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains are stitched by location after global placement"
+
+# The tile's bench is the top's, whose banks need the kit's memory model.
+[[macro]]
+name = "fakeram_256x64"
