@@ -1,0 +1,201 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 2_scan $sdc $macro_libs
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $units}]
+set die_height [expr {double([$die yMax]) / $units}]
+set tile [lindex [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne "besra_tile"} continue; set inst }] 0]
+set tile_height [expr {double([[$tile getMaster] getHeight]) / $units}]
+set margin_edge [expr {$margin_edge_rows * $row_height}]
+set band_bottom [expr {$margin_edge + $tile_height}]
+set band_top [expr {$band_bottom + $band_rows * $row_height}]
+
+# Port buffers in the base flavour; SLVT stays for paths that need it.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# PORT REGISTERS
+# Each register that a port reaches through buffers and inverters alone is
+# kept in a strip along that port's edge: the stream registers at the ends of
+# the band, fill and AXI4-Lite under the north edge, results over the south.
+proc is_register {inst} {
+    string match SDF* [[$inst getMaster] getName]
+}
+proc is_repeater {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+proc registers_behind {net direction} {
+    set found {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {$direction eq "in" && [$term isInputSignal]} {
+            if {[is_register $inst] && [[$term getMTerm] getName] eq "D"} {
+                lappend found $inst
+            } elseif {[is_repeater $inst]} {
+                lappend found {*}[registers_behind [[$inst findITerm Y] getNet] in]
+            }
+        } elseif {$direction eq "out" && [$term isOutputSignal]} {
+            if {[is_register $inst]} {
+                lappend found $inst
+            } elseif {[is_repeater $inst]} {
+                lappend found {*}[registers_behind [[$inst findITerm A] getNet] out]
+            }
+        }
+    }
+    return $found
+}
+proc port_registers {ports} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        foreach inst [registers_behind [$bterm getNet] $direction] {
+            dict set registers [$inst getName] $inst
+        }
+    }
+    return $registers
+}
+
+# The strip is as deep as its registers need at a third of its area, in whole
+# rows or grid steps, so that it takes little room from the rest; at least two
+# microns across a band end and four rows along an edge, and never under a bank.
+proc keep_near_edge {name registers side} {
+    set block [ord::get_db_block]
+    set area 0.0
+    dict for {inst_name inst} $registers {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::units / $::units}]
+    }
+    if {![dict size $registers]} {
+        return
+    }
+    set band_height [expr {$::band_top - $::band_bottom}]
+    set core_width [expr {$::die_width - 2 * $::core_inset_x}]
+    switch $side {
+        west {
+            set depth [expr {min($::band_west_logic - $::core_inset_x, max(2.16, ceil(3 * $area / $band_height / $::grid_x) * $::grid_x))}]
+            set box [list $::core_inset_x $::band_bottom [expr {$::core_inset_x + $depth}] $::band_top]
+        }
+        east {
+            set depth [expr {min($::band_west_logic - $::core_inset_x, max(2.16, ceil(3 * $area / $band_height / $::grid_x) * $::grid_x))}]
+            set box [list [expr {$::die_width - $::core_inset_x - $depth}] $::band_bottom [expr {$::die_width - $::core_inset_x}] $::band_top]
+        }
+        north {
+            set depth [expr {max(4 * $::row_height, ceil(3 * $area / $core_width / $::row_height) * $::row_height)}]
+            set box [list $::core_inset_x [expr {$::die_height - $::core_inset_y - $depth}] [expr {$::die_width - $::core_inset_x}] [expr {$::die_height - $::core_inset_y}]]
+        }
+        south {
+            set depth [expr {max(4 * $::row_height, ceil(3 * $area / $core_width / $::row_height) * $::row_height)}]
+            set box [list $::core_inset_x $::core_inset_y [expr {$::die_width - $::core_inset_x}] [expr {$::core_inset_y + $depth}]]
+        }
+    }
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::units)} }]
+    set group [odb::dbGroup_create $region $name]
+    dict for {inst_name inst} $registers {
+        $group addInst $inst
+    }
+    puts [format "port registers: %d in %s, %.1f um2 in a strip %.2f um deep" [dict size $registers] $name $area $depth]
+}
+
+set west_ports [concat [bus_bits stream_in_data] stream_in_valid stream_in_credit]
+set east_ports [concat [bus_bits stream_out_data] stream_out_valid stream_out_credit]
+set north_ports {}
+foreach name {fill_data fill_addr fill_valid fill_ready axi_awaddr axi_awvalid axi_awready axi_wdata axi_wstrb axi_wvalid
+              axi_wready axi_bresp axi_bvalid axi_bready axi_araddr axi_arvalid axi_arready axi_rdata axi_rresp axi_rvalid axi_rready} {
+    lappend north_ports {*}[bus_bits $name]
+}
+set south_ports [concat [bus_bits result_data] result_valid result_last result_ready]
+
+# The pass register reads the west pins and drives the east pins, so it is
+# left free: the placer sets it where the two halves of its path are even.
+set west [port_registers $west_ports]
+set east [port_registers $east_ports]
+set pass [dict filter $west script {name inst} { dict exists $east $name }]
+set west [dict filter $west script {name inst} { expr {![dict exists $pass $name]} }]
+set east [dict filter $east script {name inst} { expr {![dict exists $pass $name]} }]
+puts "port registers: [dict size $pass] pass registers left free"
+keep_near_edge west_ports $west west
+keep_near_edge east_ports $east east
+keep_near_edge north_ports [port_registers $north_ports] north
+keep_near_edge south_ports [port_registers $south_ports] south
+
+# ROOT CLOCK GATES
+# The gate that clocks each tile stands at the centre of the band, where the
+# clock trunk ends, in a row of eight ordered as the tile columns.
+set roots {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] getName] eq "besra_tile"} {
+            lappend roots [list [regsub -all {[^0-9]} [[$term getInst] getName] ""] $inst]
+        }
+    }
+}
+if {[llength $roots] != 8} {
+    error "expected 8 root clock gates, found [llength $roots]"
+}
+set gate_width [expr {double([[[lindex $roots 0 1] getMaster] getWidth]) / $units}]
+set centre_y [expr {round(($band_bottom + $band_top) / 2 / $row_height) * $row_height}]
+set x [expr {$die_width / 2 - 4 * ($gate_width + 0.216)}]
+foreach entry [lsort -integer -index 0 $roots] {
+    set inst [lindex $entry 1]
+    $inst setLocation [expr {round(round($x / 0.054) * 0.054 * $units)}] [expr {round($centre_y * $units)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $gate_width + 0.216}]
+}
+
+# GLOBAL PLACEMENT
+# The placer's own repair passes are left out: on the top they strung the pass
+# bus through the far corners of the band, and repair follows placement here.
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+
+# SCAN CHAINS
+# The top's own flops form chains of one clock each, shared out by count
+# between the core and the fabric clock; both ends lie near the north edge.
+set by_clock {}
+foreach inst [scan_flops] {
+    dict lappend by_clock [clock_source $inst] $inst
+}
+if {[lsort [dict keys $by_clock]] ne {clk_core clk_fabric}} {
+    error "scan flops are clocked from [dict keys $by_clock]"
+}
+set total [llength [scan_flops]]
+set fabric_chains [expr {max(1, round($top_chains * [llength [dict get $by_clock clk_fabric]] / double($total)))}]
+set chain $first_top_chain
+foreach {clock count} [list clk_core [expr {$top_chains - $fabric_chains}] clk_fabric $fabric_chains] {
+    foreach flops [order_chains [dict get $by_clock $clock] $count 1] {
+        # A chain may not end on the first stage of a reset synchronizer.
+        if {[string match *stage_first* [[lindex $flops end] getName]]} {
+            set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+        }
+        stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
+        incr chain
+    }
+}
+
+# REPAIR AND LEGALIZE
+# The root gates were held through global placement; legalization may now
+# move them by a site or two, off the taps.
+foreach entry $roots {
+    [lindex $entry 1] setPlacementStatus PLACED
+}
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
+# Nets across the band and over the tile rows get repeaters every 50 um at
+# most, where their wire delay overtakes a buffer's.
+repair_design -max_wire_length 50
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+save_stage 3_place
+estimate_parasitics -placement
+report_stage 3_place

@@ -1,0 +1,18 @@
+# CLOCKS
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+
+# MODE
+# Scan shift: scan_en selects every flop's scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Scan shift: test_mode opens every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN PORTS
+# The chains enter and leave on the north edge of the top, up to 250 um away, so
+# the tile gets 40% of the shift period at each end.
+set_input_delay {*}$core -max 2000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

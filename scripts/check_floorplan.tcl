@@ -1,0 +1,429 @@
+
+set level $::env(CHECK_LEVEL)
+set failures 0
+set checks 0
+
+proc check {condition message} {
+    incr ::checks
+    if {![uplevel 1 [list expr $condition]]} {
+        puts "FAIL $message"
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# SETTINGS
+# The flow's own settings for the level, read as the layout scripts read them.
+set ::env(FLOW_BUILD) [file dirname $::env(CHECK_DEF)]
+set ::env(FLOW_THREADS) 1
+source flow/$level/setup.tcl
+
+# DESIGN
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc layer_number {name} {
+    [[ord::get_db_tech] findLayer $name] getRoutingLevel
+}
+
+# PLACEMENT
+set unplaced [lmap inst [$block getInsts] {
+    if {[$inst isPlaced]} continue
+    $inst getName
+}]
+check {[llength $unplaced] == 0} "[llength $unplaced] instances are not placed, such as [lindex $unplaced 0]"
+
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set area [expr {$area + [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+    return $area
+}
+set cells [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set inst
+}]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - [cell_area $macros]}]
+set placed_utilization [expr {[cell_area $cells] / $core_area}]
+
+# SYNTHESIZED AREA
+set results [open $::env(CHECK_SYNTH)]
+set synth_area ""
+foreach line [split [read $results] \n] {
+    regexp {^area ([0-9.]+)} $line -> synth_area
+}
+close $results
+check {$synth_area ne ""} "no cell area in $::env(CHECK_SYNTH)"
+
+# SCAN CHAINS
+# From each scan_in port, through buffers and inverters only, to one scan input
+# after another and at last to the scan_out port of the same number.
+proc scan_sinks {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
+            lappend sinks [list flop $inst]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            lappend sinks {*}[scan_sinks [[$inst findITerm Y] getNet]]
+        }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT" && [string match scan_out* [$port getName]]} {
+            lappend sinks [list port [$port getName]]
+        }
+    }
+    return $sinks
+}
+
+proc trace_chain {scan_in scan_out} {
+    set port [[ord::get_db_block] findBTerm $scan_in]
+    set net [$port getNet]
+    set flops {}
+    while 1 {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} {
+            check 0 "$scan_in: [llength $sinks] scan loads after [llength $flops] flops"
+            return $flops
+        }
+        lassign [lindex $sinks 0] kind object
+        if {$kind eq "port"} {
+            check {$object eq $scan_out} "$scan_in ends at $object, not $scan_out"
+            return $flops
+        }
+        if {$object in $flops} {
+            check 0 "$scan_in loops at [$object getName]"
+            return $flops
+        }
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+    }
+}
+
+# Chains of one clock are balanced to a flop; the clock of the first flop
+# stands for the chain.
+proc check_chains {pairs flops} {
+    set lengths {}
+    set seen {}
+    foreach pair $pairs {
+        set chain [trace_chain {*}$pair]
+        dict lappend lengths [clock_source [lindex $chain 0]] [llength $chain]
+        foreach inst $chain {
+            dict incr seen [$inst getName]
+        }
+    }
+    set missing [lmap inst $flops {
+        if {[dict exists $seen [$inst getName]]} continue
+        $inst getName
+    }]
+    check {[llength $missing] == 0} "[llength $missing] scan flops are on no chain, such as [lindex $missing 0]"
+    dict for {clock counts} $lengths {
+        check {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 1} "chain lengths on $clock differ: $counts"
+        puts "chains on $clock: $counts"
+    }
+}
+
+set plain [lmap inst $cells {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    $inst getName
+}]
+check {[llength $plain] == 0} "[llength $plain] flops have no scan input, such as [lindex $plain 0]"
+set scan_flops [lmap inst $cells {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+
+# Input pins of cells that a net reaches through buffers, and ports so reached.
+proc through_buffers {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[through_buffers [[$inst findITerm Y] getNet]]
+        } else {
+            lappend found $term
+        }
+    }
+    return $found
+}
+proc through_buffers_to_ports {net} {
+    set found [lmap port [$net getBTerms] { if {[$port getIoType] ne "OUTPUT"} continue; set port }]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[through_buffers_to_ports [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+# PINS
+proc pin_boxes {port} {
+    set boxes {}
+    foreach pin [$port getBPins] {
+        lappend boxes {*}[$pin getBoxes]
+    }
+    return $boxes
+}
+
+proc pin_edge {box} {
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+
+set signal_ports [lmap port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set port
+}]
+set supply_ports [lmap port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} continue
+    set port
+}]
+
+proc check_pin_side {port side highest} {
+    set boxes [pin_boxes $port]
+    if {![llength $boxes]} {
+        check 0 "[$port getName] has no pin"
+        return
+    }
+    foreach box $boxes {
+        check {[pin_edge $box] eq $side} "[$port getName] lies on the [pin_edge $box] edge, not $side"
+        check {[[$box getTechLayer] getRoutingLevel] <= [layer_number $highest]} "[$port getName] is on [[$box getTechLayer] getName], above $highest"
+    }
+}
+
+# Layers of supply wires longer than a micron; via landings are left out.
+proc supply_layers {} {
+    set layers {}
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || max([$box getDX], [$box getDY]) <= $micron} continue
+                dict set layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    lsort [dict keys $layers]
+}
+
+# LEVELS
+if {$level eq "besra_tile"} {
+    # Outline and utilization
+    set width [expr {$core_sites * 0.054 + 2 * $margin_side}]
+    set height [expr {$core_rows * 0.27 + $margin_bottom + $margin_pins}]
+    check {abs([microns [$die dx]] - $width) < 0.001 && abs([microns [$die dy]] - $height) < 0.001} \
+        "die is [microns [$die dx]] x [microns [$die dy]] um, the flow sets $width x $height"
+    set start [expr {$synth_area / $core_area}]
+    puts [format "synthesized cells fill %.1f%% of the core" [expr {100 * $start}]]
+    check {$start >= 0.56 && $start <= 0.60} [format "synthesized cells fill %.1f%% of the core, not 58%%" [expr {100 * $start}]]
+    check {$placed_utilization <= 0.72} [format "placed cells fill %.1f%% of the core, over 72%%" [expr {100 * $placed_utilization}]]
+    check {[llength $macros] == 0} "the tile holds [llength $macros] macros"
+
+    # Pins on the band side, within the tile's layers
+    foreach port $signal_ports {
+        check_pin_side $port north M5
+    }
+    foreach port $supply_ports {
+        foreach box [pin_boxes $port] {
+            check {[[$box getTechLayer] getName] eq $strap_layer} "supply pin [$port getName] on [[$box getTechLayer] getName]"
+        }
+    }
+    check {[supply_layers] eq {M1 M2 M5}} "supply wires on [supply_layers], not M1 M2 M5"
+    check {[lindex [split $signal_layers -] 1] eq "M5"} "signal layers $signal_layers reach above M5"
+
+    # Chains
+    set pairs {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    }
+    check_chains $pairs $scan_flops
+} elseif {$level eq "besra_tc"} {
+    set die_width [microns [$die dx]]
+    set die_height [microns [$die dy]]
+    set aspect [expr {$die_width / $die_height}]
+    check {$aspect >= 1.2 && $aspect <= 1.4} [format "aspect ratio %.3f is outside 1.2 to 1.4" $aspect]
+
+    # Tiles: four by two, north row flipped, channels of 12 um at most
+    set tiles [lmap inst $macros { if {[[$inst getMaster] getName] ne "besra_tile"} continue; set inst }]
+    check {[llength $tiles] == 8} "[llength $tiles] tiles, not 8"
+    set rows {}
+    foreach inst $tiles {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    check {[dict size $rows] == 2} "tiles stand in [dict size $rows] rows, not 2"
+    set south_y [tcl::mathfunc::min {*}[dict keys $rows]]
+    set north_y [tcl::mathfunc::max {*}[dict keys $rows]]
+    set band_bottom [[lindex [dict get $rows $south_y] 0 2] getBBox]
+    set band_bottom [$band_bottom yMax]
+    set band_top $north_y
+    dict for {y row} $rows {
+        check {[llength $row] == 4} "a row of [llength $row] tiles"
+        set orientation [expr {$y == $north_y ? "MX" : "R0"}]
+        set row [lsort -integer -index 0 $row]
+        foreach entry $row {
+            set inst [lindex $entry 2]
+            check {[$inst getOrient] eq $orientation} "[$inst getName] is [$inst getOrient], not $orientation"
+        }
+        for {set i 1} {$i < [llength $row]} {incr i} {
+            set channel [microns [expr {[lindex $row $i 0] - [lindex $row $i-1 1]}]]
+            check {$channel >= 9.5 && $channel <= 12.0} [format "channel of %.3f um before %s" $channel [[lindex $row $i 2] getName]]
+        }
+    }
+    set band_height [microns [expr {$band_top - $band_bottom}]]
+    check {$band_height >= 55 && $band_height <= 65} [format "band of %.2f um" $band_height]
+
+    # Banks: in the band, pins toward the middle, 10 um of rows on the pin side
+    set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue; set inst }]
+    check {[llength $banks] == 8} "[llength $banks] banks, not 8"
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    foreach bank $banks {
+        set box [$bank getBBox]
+        check {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} "[$bank getName] lies outside the band"
+        set west [expr {[$box xMax] <= $middle}]
+        check {[$bank getOrient] eq ($west ? "MY" : "R0")} "[$bank getName] is [$bank getOrient]: its pins face away from the band's middle"
+        set reach [expr {round(10 * [$block getDbUnitsPerMicron])}]
+        set x0 [expr {$west ? [$box xMax] : [$box xMin] - $reach}]
+        set x1 [expr {$west ? [$box xMax] + $reach : [$box xMin]}]
+        foreach other $macros {
+            if {$other eq $bank} continue
+            set obox [$other getBBox]
+            check {[$obox xMax] <= $x0 || [$obox xMin] >= $x1 || [$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} \
+                "[$other getName] stands within 10 um of the pins of [$bank getName]"
+        }
+    }
+
+    # Keep-outs: no logic beside the tile rows
+    set beside {}
+    foreach inst $cells {
+        if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($y > $south_y && $y < $band_bottom) || ($y > $band_top && $y < $north_y + ($band_bottom - $south_y))} {
+            lappend beside [$inst getName]
+        }
+    }
+    check {[llength $beside] == 0} "[llength $beside] cells beside the tile rows, such as [lindex $beside 0]"
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+    set placed_utilization [expr {[cell_area $cells] / $row_area}]
+    check {$placed_utilization <= 0.70} [format "placed cells fill %.1f%% of the rows, over 70%%" [expr {100 * $placed_utilization}]]
+
+    # Pins: stream at the band's height, east matching west; fill, AXI4-Lite,
+    # clocks, resets and test north; results south
+    foreach port $signal_ports {
+        set name [$port getName]
+        switch -glob $name {
+            stream_in_* { set side west }
+            stream_out_* { set side east }
+            result_* { set side south }
+            default { set side north }
+        }
+        check_pin_side $port $side M7
+    }
+    foreach port $signal_ports {
+        set name [$port getName]
+        if {![string match stream_in_* $name]} continue
+        set partner [$block findBTerm [string map {stream_in_ stream_out_} $name]]
+        if {$partner eq "NULL"} {
+            check 0 "$name has no east partner"
+            continue
+        }
+        set west_box [lindex [pin_boxes $port] 0]
+        set east_box [lindex [pin_boxes $partner] 0]
+        check {[$west_box yMin] == [$east_box yMin] && [$west_box yMax] == [$east_box yMax] && [$west_box getTechLayer] eq [$east_box getTechLayer]} \
+            "[$partner getName] does not match $name in offset, layer or width"
+        check {[$west_box yMin] >= $band_bottom && [$west_box yMax] <= $band_top} "$name lies outside the band's height"
+    }
+    foreach port $supply_ports {
+        foreach box [pin_boxes $port] {
+            check {[[$box getTechLayer] getName] eq "M9"} "supply pin [$port getName] on [[$box getTechLayer] getName]"
+        }
+    }
+    check {[lindex [split $signal_layers -] 1] eq "M7"} "signal layers $signal_layers do not end at M7"
+    check {"M8" in [supply_layers] && "M9" in [supply_layers]} "no supply straps on M8 and M9"
+
+    # Root clock gates at the band's centre
+    set centre_x [microns $middle]
+    set centre_y [microns [expr {($band_bottom + $band_top) / 2}]]
+    foreach tile $tiles {
+        set net [[$tile findITerm clk_core] getNet]
+        set gate ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set gate [$term getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            check 0 "the clock of [$tile getName] comes from no clock gate"
+            continue
+        }
+        lassign [$gate getLocation] x y
+        check {abs([microns $x] - $centre_x) <= 15 && abs([microns $y] - $centre_y) <= 15} \
+            "root gate [$gate getName] of [$tile getName] lies away from the band's centre"
+    }
+
+    # Chains: eight of the top's own flops, one clock each, and every tile's
+    # four chains passed between its pins and the top's
+    set pairs {}
+    for {set chain $first_top_chain} {$chain < $first_top_chain + $top_chains} {incr chain} {
+        lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    }
+    check_chains $pairs $scan_flops
+    foreach pair $pairs {
+        set clocks [lsort -unique [lmap inst [trace_chain {*}$pair] { clock_source $inst }]]
+        check {[llength $clocks] == 1} "[lindex $pair 0] mixes the clocks $clocks"
+    }
+    foreach tile $tiles {
+        regexp {([0-9]+)$} [$tile getName] -> index
+        foreach bit {0 1 2 3} {
+            set top_in [$block findBTerm "scan_in\[[expr {4 * $index + $bit}]\]"]
+            set sinks [lmap term [through_buffers [$top_in getNet]] { [$term getInst] getName }]
+            check {[$tile getName] in $sinks} "scan_in\[[expr {4 * $index + $bit}]\] does not reach [$tile getName]"
+            set tile_out [[$tile findITerm "scan_out\[$bit\]"] getNet]
+            set ports [lmap port [through_buffers_to_ports $tile_out] { $port getName }]
+            check {"scan_out\[[expr {4 * $index + $bit}]\]" in $ports} "[$tile getName] scan_out\[$bit\] does not reach its port"
+        }
+    }
+} else {
+    check 0 "no checks for level $level"
+}
+
+puts [format "%s: die %.3f x %.3f um, placed utilization %.1f%%, %d scan flops" $level \
+    [microns [$die dx]] [microns [$die dy]] [expr {100 * $placed_utilization}] [llength $scan_flops]]
+if {$failures} {
+    puts "check_floorplan: $failures of $checks checks FAILED"
+    exit 1
+}
+puts "check_floorplan: all $checks checks passed"
