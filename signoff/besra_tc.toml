@@ -13,6 +13,76 @@ sdc = ["flow/besra_tc/func.sdc"]
 name = "scan_shift"
 sdc = ["flow/besra_tc/scan_shift.sdc"]
 
+# CLOCK, RESET AND TEST PINS
+# These carry no port budget: clocks are timed by their trees, the resets by
+# their synchronizers, and test_mode by case analysis. Their drivers are the
+# same outside buffer as the data ports'.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# PORT BUDGETS IN SCAN SHIFT
+# The specification's budgets bind the mission mode; shift keeps them, and the
+# scan ports get a fifth of the 5 ns shift period at each end.
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "stream_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fill_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "result_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram_256x64"
 

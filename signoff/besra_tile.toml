@@ -12,6 +12,24 @@ sdc = ["flow/besra_tile/func.sdc"]
 name = "scan_shift"
 sdc = ["flow/besra_tile/scan_shift.sdc"]
 
+# PORT BUDGETS
+# The tile's budgets are the project's: the top registers vec_, load_, hold and
+# rst_n at the centre of the band and reaches the farthest tile in about 350 ps.
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
