@@ -1,7 +1,7 @@
 Besra-TC integration notes
 ==========================
 
-Besra-TC is a tensor core macro of about 330 x 248 um in ASAP7. The chip places
+Besra-TC is a tensor core macro of 283.5 x 213.6 um in ASAP7. The chip places
 the cores in rows of eight that share one operand stream. Within a row the
 cores abut, the stream passes west to east through every core with one cycle
 per core, and credits come back east to west. Each core has its own fill port,

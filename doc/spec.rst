@@ -385,8 +385,8 @@ it and prints ``FIGURE vectors_per_cycle``.
 Floorplan
 ---------
 
-The macro is a rectangle of about 330 x 248 um with its long side east-west
-(aspect 1.33), and its outline is fixed at RTL freeze. The eight tiles stand
+The macro is a rectangle of 283.500 x 213.570 um with its long side east-west
+(aspect 1.327), and its outline is fixed at RTL freeze. The eight tiles stand
 in four columns and two rows. Between the rows a band of about 60 um holds the
 eight banks and every cell of the top, so the stream crosses the macro along
 the band and each tile meets the band along one edge.
@@ -408,15 +408,15 @@ the band and each tile meets the band along one edge.
 =============== ============= ===============================================
 Item            Size (um)     Placement
 =============== ============= ===============================================
-die             330 x 248     long side east-west
-tile            72 x 88       ``u_tile_0`` to ``u_tile_3`` north, west to east,
+die             283.5 x 213.6 long side east-west
+tile            60.6 x 70.5   ``u_tile_0`` to ``u_tile_3`` north, west to east,
                               ``u_tile_4`` to ``u_tile_7`` south
-channel         10 wide       between the tiles of a row, no cells
-band            330 x 60      between the two tile rows
+channel         10.26 wide    between the tiles of a row, no cells
+band            283.5 x 60.2  between the two tile rows
 bank            16.72 x 42.0  B0 to B3 west of the centre logic, B4 to B7 east
 pin-edge strip  10 wide       beside the pin edge of every bank
 bank keep-out   2             on the three bank edges without pins
-edge margin     6             between the tiles and the die edge
+edge margin     5.2 and 6.2   west and east, north and south of the tile rows
 =============== ============= ===============================================
 
 The north row is flipped about the x axis, so every tile's pins face the band
@@ -552,8 +552,8 @@ period from one source. A pattern takes about 1,000 shift cycles, or 5 us.
 Sizes and margins
 -----------------
 
-Cell counts, flop counts, ``NUM_ACC``, the tile outline, the die and the chain
-lengths are estimates until the first synthesis gives the measured counts.
+Cell counts, ``NUM_ACC``, the tile outline and the die below come from the
+first synthesis (run records, first synthesis).
 Figures that rest on the ``fakeram_256x64`` abstract are estimates too. These
 are its outline and pin edge, and with them the band's size, its read time of
 218 ps with 50 ps setup and hold (from a single typical Liberty that serves
@@ -562,12 +562,15 @@ every corner), and the 2 mW per bank.
 Tile outline
 ^^^^^^^^^^^^
 
-A tile is planned at 27,000 cells, 3,600 of them flops. As scan flops of
-0.3645 um2 the flops take 1,312 um2. The other 23,400 cells average about
-0.10 um2, between a two-input NAND (0.058 um2) and a full adder (0.204 um2),
-which gives 2,363 um2. At 58% utilization the tile's 3,675 um2 of cells need
-6,336 um2, which is 72 x 88 um. The 380 tile pins take one 0.19 um slot each
-along the 72 um edge, about four M5 tracks.
+The plan put a tile at 27,000 cells. The first synthesis gave 14,708 cells at
+``NUM_ACC`` = 16 and about 49 cells (33 flops, 12 um2) for each further
+accumulator, so no value from 12 to 24 reaches the plan. We set ``NUM_ACC`` =
+24, the nearest, which gives 15,151 cells, 3,820 of them flops, in 2,385 um2.
+At 58% utilization these need a core of 4,112 um2. We shape it 59.7 x 68.9 um,
+taller than wide, so that four tiles across with the channels and the band
+keep the die's aspect near 1.33. With margins of whole sites and rows the tile
+is 60.588 x 70.470 um. The 380 tile pins take one 0.16 um slot each along the
+60.6 um edge.
 
 Band and die
 ^^^^^^^^^^^^
@@ -580,17 +583,19 @@ clocked through the root gates and the top's are not.
 ===================== ======================================= ========
 Dimension             Sum (um)                                Value
 ===================== ======================================= ========
-die width             6 + 4 x 72 + 3 x 10 + 6                 330 um
-die height            6 + 88 + 60 + 88 + 6                    248 um
-aspect                330 / 248                               1.33
-banks across the band 8 x (16.72 + 10 + 2)                    230 um
+die width             2 x 5.184 + 3 x 70.848 + 60.588         283.500 um
+die height            2 x 6.21 + 2 x 70.47 + 60.21            213.570 um
+aspect                283.5 / 213.57                          1.327
+banks across the band 8 x (16.72 + 10.368)                    216.7 um
 ===================== ======================================= ========
 
-The aspect is within 1.2 to 1.4, and the 10 um channels are within the 12 um
-limit. The banks with their strips and keep-outs leave about 100 um of the
-band's width for the centre logic and the stream registers. The top is planned at
-18,000 cells and expected at about 25,000, because the ingress FIFO alone has
-5,632 flops. The west and east edges carry one stream pin every 0.23 um over
+The tile pitch is 164 sites of 0.432 um (70.848 um), so the channels are
+10.26 um, within the 12 um limit, and the aspect is within 1.2 to 1.4. The
+banks with their hold-buffer strips take 216.7 um of the band, the stream
+registers 12.1 um at each end, and the centre logic the rest, in the strips
+and the middle. The top was planned at 18,000 cells. Its first synthesis gave
+26,092 cells, 10,863 of them flops, because the ingress FIFO alone has 5,632
+flops and the fill and drain buffers another 2,900. The west and east edges carry one stream pin every 0.23 um over
 the band, and the north edge one pin every 0.72 um.
 
 Credit round trip and stream depth
