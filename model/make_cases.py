@@ -3,7 +3,7 @@ import os
 import random
 import sys
 import textwrap
-from collections import Counter
+from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -94,6 +94,7 @@ class Case:
         self.vectors = []
         self.results = []
         self.coverage = Counter()
+        self.lanes = defaultdict(set)
 
     def fill_block(self, block, rows, order=None):
         for row in order if order is not None else range(32):
@@ -130,7 +131,7 @@ class Case:
                     xs = unpack(vectors[position])
                     position += 1
                     for t in range(8):
-                        self.measure_block(xs, operands[t], fx, fw)
+                        self.measure_block(xs, operands[t], fx, fw, t)
                         total = model.block_sum(xs, operands[t], fx, fw)
                         before = accumulators[t][j]
                         detail = {}
@@ -140,6 +141,7 @@ class Case:
                                 and not model.fp32_is_inf(before):
                             count['round_' + detail['rounding']] += 1
                             self.measure_carry(before, total, after)
+                            self.measure_add(before, total)
         for data, last in beats:
             for t in range(8):
                 word = (data >> (32 * t)) & model.FP32_MASK
@@ -152,12 +154,13 @@ class Case:
                 else:
                     count['result_finite'] += 1
 
-    def measure_block(self, xs, ws, fx, fw):
+    def measure_block(self, xs, ws, fx, fw, tile):
         count = self.coverage
         count['blocks'] += 1
         products = [model.product(x, w, fx, fw) for x, w in zip(xs, ws)]
         classes_x = [model.decode_fp8(x, fx) for x in xs]
         classes_w = [model.decode_fp8(w, fw) for w in ws]
+        self.measure_lanes(products, classes_x, classes_w, fx, fw, tile)
         if any(c[0] == 'nan' for c in classes_x):
             count['nan_stream'] += 1
         if any(c[0] == 'nan' for c in classes_w):
@@ -199,6 +202,53 @@ class Case:
             if aligned << shift != M << 16:
                 count['term_truncated'] += 1
 
+    def measure_lanes(self, products, classes_x, classes_w, fx, fw, tile):
+        """Tile lanes whose special or subnormal operand alone decides the block."""
+        nan_lanes = [k for k, p in enumerate(products) if p[0] == 'nan']
+        inf_lanes = [k for k, p in enumerate(products) if p[0] == 'inf']
+        if len(nan_lanes) == 1:
+            k = nan_lanes[0]
+            cx, cw = classes_x[k][0], classes_w[k][0]
+            if cw == 'nan':
+                self.lanes['lane_nan_stationary'].add((tile, k))
+            elif cx == 'nan':
+                self.lanes['lane_nan_stream'].add((tile, k))
+            elif cx == 'inf':
+                self.lanes['lane_inf_zero'].add((tile, k))
+            else:
+                self.lanes['lane_zero_inf'].add((tile, k))
+        if not nan_lanes and len(inf_lanes) == 1:
+            k = inf_lanes[0]
+            if classes_w[k][0] == 'inf':
+                self.lanes['lane_inf_stationary'].add((tile, k))
+            if classes_x[k][0] == 'inf':
+                self.lanes['lane_inf_stream'].add((tile, k))
+        if nan_lanes or inf_lanes:
+            return
+        exponents = [p[3] for p in products if p[2] != 0]
+        if not exponents:
+            return
+        emax = max(exponents)
+        for k, p in enumerate(products):
+            if model.align(p[2], p[3], emax) == 0:
+                continue
+            if classes_w[k][2] < 8:
+                self.lanes['lane_subnormal_w%d' % fw].add((tile, k))
+            if classes_x[k][2] < 8:
+                self.lanes['lane_subnormal_x%d' % fx].add((tile, k))
+
+    def measure_add(self, before, total):
+        kind, sign, B, emax = total
+        if before == 0 or emax is None:
+            return
+        if B == 0:
+            if emax + 104 > (before >> 23) & 0xFF:
+                self.coverage['zero_block_ahead'] += 1
+            return
+        position = add_position(before, total)
+        if position is not None:
+            self.lanes['add_positions'].add(position)
+
     def measure_carry(self, before, total, after):
         kind, sign, B, emax = total
         if before == 0 or B == 0 or emax is None:
@@ -232,6 +282,27 @@ class Case:
         for name, text in lines.items():
             with open(os.path.join(path, name + '.hex'), 'w') as handle:
                 handle.write('\n'.join(text) + '\n')
+
+
+def add_position(acc_bits, block):
+    """Bit of the leading one of the FP32 add's exact sum, in a frame that puts
+    the larger operand's leading one at bit 29.
+
+    Bits 24 to 30 are the wide results that are rounded, and bits 1 to 23 the
+    cancellations that are exact. Bit 0 cannot lead: an operand reaches it only
+    as the block one binade below the accumulator, which leaves a wide sum."""
+    kind, sign, B, emax = block
+    acc_exponent = (acc_bits >> 23) & 0xFF
+    block_exponent = abs(B).bit_length() - 1 + emax - 22 + 127
+    frame = max(acc_exponent, block_exponent)
+    significand = (acc_bits & 0x7FFFFF) | (1 << 23)
+    acc_value = -significand if acc_bits >> 31 else significand
+    acc_scale = acc_exponent - 127 - 23
+    scale = min(acc_scale, emax - 22)
+    total = (acc_value << (acc_scale - scale)) + (B << (emax - 22 - scale))
+    if total == 0:
+        return None
+    return abs(total).bit_length() - 1 + scale - (frame - 127) + 29
 
 
 def interleaved_rows():
@@ -424,7 +495,244 @@ def row(num_acc, seed):
     return case
 
 
-CASES = [workload, formats, vsweep, backpressure, resets, row]
+# PER-LANE SPECIAL OPERANDS
+# A fault in one lane's decoder or product unit shows only where that lane alone decides the block, so each special
+# code stands alone in its tile's operand. Block b of a set holds the code at (r, (r + shift) mod 32) with shift = b mod
+# 5. In row mode tile t then sees it in lanes t + shift + 8o, and in column mode in lanes t - shift + 8o, so the
+# five shifts 0 to 4 in both orientations put it in every lane of every tile.
+
+def nonzero_finite(rng):
+    """A moderate value that is finite and nonzero in both formats."""
+    return (rng.randrange(2) << 7) | rng.randint(0x18, 0x50)
+
+
+def lone_code_block(rng, codes, shift):
+    rows = [[nonzero_finite(rng) for _ in range(32)] for _ in range(32)]
+    for r in range(32):
+        rows[r][(r + shift) % 32] = rng.choice(codes)
+    return rows
+
+
+def one_lane_vectors(rng, codes, others):
+    """32 vectors, vector k with one of codes in lane k and others() elsewhere."""
+    vectors = []
+    for k in range(32):
+        values = [others() for _ in range(32)]
+        values[k] = rng.choice(codes)
+        vectors.append(values)
+    return vectors
+
+
+def lanes(num_acc, seed):
+    case = Case('lanes', num_acc, seed)
+    rng = case.rng
+    sets = [
+        ((0x7F, 0xFF), (E4M3, E5M2)),                    # NaN in both formats
+        ((0x7D, 0x7E, 0xFD, 0xFE), (E5M2,)),             # NaN in E5M2 alone
+        ((0x7C, 0xFC), (E5M2,)),
+    ]
+    for index, (codes, formats_w) in enumerate(sets):
+        for shift in range(5):
+            case.fill_block(5 * index + shift, lone_code_block(rng, codes, shift), interleaved_rows())
+    zero_block = 15
+    case.fill_block(zero_block, [[rng.choice((0x00, 0x80)) for _ in range(32)] for _ in range(32)],
+                    interleaved_rows())
+
+    # each block of a set at every offset, ten slices a job
+    for index, (codes, formats_w) in enumerate(sets):
+        slices = [(5 * index + shift, offset) for shift in range(5) for offset in range(4)]
+        for fw in formats_w:
+            for col in (0, 1):
+                fx = rng.randrange(2)
+                for half in (0, 1):
+                    table = slices[10 * half:10 * half + 10]
+                    vectors = [[nonzero_finite(rng) for _ in range(32)] for _ in range(20)]
+                    case.job(2, 1, 10, col, fx, fw, table, vectors)
+
+    # an infinity in each stream lane against zeros: infinity times zero in every lane
+    for fw in (E4M3, E5M2):
+        vectors = one_lane_vectors(rng, (0x7C, 0xFC), lambda: rng.choice(FINITE_BOTH))
+        case.job(16, 1, 2, fw, E5M2, fw, [(zero_block, fw), (zero_block, 2 + fw)], vectors)
+    return case
+
+
+# ACCUMULATE EDGES
+# The cancellation block has equal rows, so every tile sees the same operand and the same sums. Its lanes have
+# weights 1.875, 1.0 and 2^-6, against which E5M2 stream elements can build any block sum up to about 2^28.
+
+CANCEL_ROW = [0x3F] * 20 + [0x38] * 6 + [0x08] * 6
+
+
+def finite_codes(fmt):
+    return [c for c in range(256) if model.decode_fp8(c, fmt)[0] in ('finite', 'zero')]
+
+
+def realize(rng, target, emax, row, fx, fw):
+    """Stream elements whose block sum against row is exactly target at emax, or None.
+
+    Greedy: each lane in turn takes the term nearest to what is left, the first
+    one at emax itself."""
+    options = {}
+    for w in set(row):
+        terms = {}
+        for x in finite_codes(fx):
+            kind, sign, M, E = model.product(x, w, fx, fw)
+            aligned = model.align(M, E, emax) if E <= emax else 0
+            if aligned:
+                terms.setdefault((-aligned if sign else aligned, E == emax), []).append(x)
+        options[w] = sorted(terms.items())
+    values = [0] * 32
+    remaining = target
+    at_top = False
+    for k in range(32):
+        if remaining == 0:
+            break
+        choices = [(abs(remaining - term), term, top, codes) for (term, top), codes in options[row[k]]
+                   if top or at_top]
+        if not choices:
+            continue
+        distance, term, top, codes = min(choices, key=lambda item: item[0])
+        values[k] = rng.choice(codes)
+        remaining -= term
+        at_top = at_top or top
+    kind, sign, B, found = model.block_sum(values, row, fx, fw)
+    return values if kind == 'finite' and B == target and found == emax else None
+
+
+def cancellation_pair(rng, position):
+    """Two stream vectors whose accumulate leads at the given bit of the FP32 add.
+
+    The first block sum is exact in FP32, acc = 1.f * 2^F. The second is the
+    negated acc and a remainder r whose leading one sits at the position, so the
+    sum is -r. Positions 29 and 30 add instead, without and with a carry."""
+    for attempt in range(100):
+        frame = rng.randint(6, 14)
+        sign = rng.randrange(2)
+        if position == 29:
+            fraction = rng.randrange(1 << 21, 1 << 22)
+        elif position == 30:
+            fraction = rng.randrange(1 << 22, 1 << 23)
+        elif position >= 26:
+            fraction = rng.randrange(1 << 20)
+        elif position == 1:
+            fraction = rng.randrange(1 << 16)
+        else:
+            fraction = rng.randrange(1 << 23)
+        first = (1 << 23) | fraction
+        acc = first << 5                                   # units of 2^(F - 28)
+        width = 28 if position == 1 else 27                # leading bit of the second block sum
+        unit = 1 << (28 - width)
+        if position <= 28:
+            rest = int((1 << (position - 1)) * (1 + rng.random())) // unit * unit
+            second = -(acc + rest)
+        elif position == 29:
+            second = rng.randrange(1 << 26, 1 << 27) // unit * unit
+        else:
+            second = rng.randrange(3 << 26, 1 << 28) // unit * unit
+        if abs(second) >= 1 << 29 or second == 0:
+            continue
+        second //= unit
+        if sign:
+            first, second = -first, -second
+        x0 = realize(rng, first, frame - 1, CANCEL_ROW, E5M2, E4M3)
+        x1 = realize(rng, second, frame - width + 22, CANCEL_ROW, E5M2, E4M3)
+        if x0 is None or x1 is None:
+            continue
+        acc_bits = model.accumulate(0, model.block_sum(x0, CANCEL_ROW, E5M2, E4M3))
+        if add_position(acc_bits, model.block_sum(x1, CANCEL_ROW, E5M2, E4M3)) == position:
+            return x0, x1
+    raise RuntimeError('no cancellation pair for position %d' % position)
+
+
+def zero_block_pair(rng):
+    """A small accumulator, then a block whose large products cancel exactly.
+
+    The zero block's emax lies more than 23 binades above the accumulator."""
+    for attempt in range(100):
+        first = (rng.randrange(1 << 8, 1 << 11) << 13) * rng.choice((1, -1))
+        x0 = realize(rng, first, rng.randint(-14, -12), CANCEL_ROW, E5M2, E4M3)
+        if x0 is None:
+            continue
+        x1 = [0] * 32
+        for pair in range(rng.randint(1, 3)):
+            exponent = rng.randint(28, 30) if pair == 0 else rng.randint(20, 30)
+            value = code(rng.randrange(2), exponent, rng.randrange(4), E5M2)
+            first_lane, second_lane = rng.sample([k for k in range(20) if x1[k] == 0], 2)
+            x1[first_lane], x1[second_lane] = value, value ^ 0x80
+        acc_bits = model.accumulate(0, model.block_sum(x0, CANCEL_ROW, E5M2, E4M3))
+        kind, sign, B, emax = model.block_sum(x1, CANCEL_ROW, E5M2, E4M3)
+        if B == 0 and emax + 104 > (acc_bits >> 23) & 0xFF:
+            return x0, x1
+    raise RuntimeError('no zero block pair')
+
+
+def tight(rng, fmt):
+    """A nonzero value within two binades of 1, so that no term is truncated."""
+    bias = 7 if fmt == E4M3 else 15
+    return code(rng.randrange(2), bias + rng.randint(-2, 2), rng.getrandbits(mantissa_bits(fmt)), fmt)
+
+
+def subnormal(rng, fmt, zero=False):
+    top = 7 if fmt == E4M3 else 3
+    return (rng.randrange(2) << 7) | rng.randint(0 if zero else 1, top)
+
+
+def edges(num_acc, seed):
+    case = Case('edges', num_acc, seed)
+    rng = case.rng
+    inf_block, e5m2_subnormal, e4m3_subnormal, plain, cancel = 0, 1, 2, 3, 4
+    case.fill_block(inf_block, [[0x7C] * 32 for _ in range(32)], interleaved_rows())
+    case.fill_block(e5m2_subnormal, [[subnormal(rng, E5M2) for _ in range(32)] for _ in range(32)],
+                    interleaved_rows())
+    case.fill_block(e4m3_subnormal, [[subnormal(rng, E4M3) for _ in range(32)] for _ in range(32)],
+                    interleaved_rows())
+    case.fill_block(plain, [[nonzero_finite(rng) for _ in range(32)] for _ in range(32)], interleaved_rows())
+    case.fill_block(cancel, [list(CANCEL_ROW) for _ in range(32)], interleaved_rows())
+    random_blocks(case, range(5, 16))
+
+    # a zero in each stream lane against +inf: zero times infinity in every lane
+    for fx in (E4M3, E5M2):
+        vectors = one_lane_vectors(rng, (0x00, 0x80), lambda: nonzero_finite(rng) & 0x7F)
+        case.job(16, 1, 2, fx, fx, E5M2, [(inf_block, 1 - fx), (inf_block, 3 - fx)], vectors)
+
+    # subnormal stationary operands in every lane, against stream values that keep every term
+    for block, fw in ((e5m2_subnormal, E5M2), (e4m3_subnormal, E4M3)):
+        for fx in (E4M3, E5M2):
+            col = fx ^ fw
+            vectors = [[tight(rng, fx) for _ in range(32)] for _ in range(16)]
+            case.job(4, 1, 4, col, fx, fw, [(block, offset) for offset in range(4)], vectors)
+
+    # NaN, infinity and subnormals in each stream lane
+    for fx in (E4M3, E5M2):
+        vectors = one_lane_vectors(rng, NAN_CODES[fx], lambda: nonzero_finite(rng))
+        case.job(16, 1, 2, fx, fx, 1 - fx, [(plain, 0), (plain, 3)], vectors)
+    vectors = one_lane_vectors(rng, (0x7C, 0xFC), lambda: nonzero_finite(rng))
+    case.job(16, 1, 2, 0, E5M2, E4M3, [(plain, 1), (plain, 2)], vectors)
+    for fx in (E4M3, E5M2):
+        vectors = [[subnormal(rng, fx, zero=True) for _ in range(32)] for _ in range(8)]
+        case.job(4, 1, 2, fx, fx, fx, [(plain, 2), (plain, 1)], vectors)
+
+    # every leading-one position of the FP32 add twice, and zero blocks above small accumulators
+    pairs = [cancellation_pair(rng, position) for position in list(range(1, 31)) * 2]
+    pairs += [zero_block_pair(rng) for _ in range(12)]
+    rng.shuffle(pairs)
+    vectors = []
+    for p in range(3):
+        chunk = pairs[24 * p:24 * p + 24]
+        vectors += [x0 for x0, x1 in chunk] + [x1 for x0, x1 in chunk]
+    case.job(24, 2, 3, 0, E5M2, E4M3, [(cancel, offset % 4) for offset in range(6)], vectors)
+
+    # slice indices over all 16 table entries, and long slice and reduction counts
+    blocks = list(range(5, 16))
+    table = rng.sample([(block, offset) for block in blocks for offset in range(4)], 16)
+    vectors = [biased_vector(rng, E4M3) for _ in range(8 * 2 * 3)]
+    case.job(3, 2, 8, 1, E4M3, E5M2, table, vectors)
+    for V, S, R in ((2, 17, 1), (1, 9, 3), (1, 1, 31)):
+        random_job(case, V, S, R, rng.randrange(2), rng.randrange(2), rng.randrange(2), blocks)
+    return case
+
+
+CASES = [workload, formats, vsweep, backpressure, resets, row, lanes, edges]
 
 
 # README
@@ -451,6 +759,22 @@ COVERAGE_ROWS = [
     ('result_nan', 'NaN result words'),
     ('result_inf', 'infinite result words'),
     ('result_zero', '+0 result words'),
+    ('zero_block_ahead', 'zero block sums above a nonzero accumulator'),
+]
+
+# distinct tile lanes (of 256) and add positions
+LANE_ROWS = [
+    ('lane_nan_stationary', 'tile lanes with a lone stationary NaN'),
+    ('lane_inf_stationary', 'tile lanes with a lone stationary infinity'),
+    ('lane_zero_inf', 'tile lanes with zero times stationary infinity'),
+    ('lane_nan_stream', 'tile lanes with a lone stream NaN'),
+    ('lane_inf_stream', 'tile lanes with a lone stream infinity'),
+    ('lane_inf_zero', 'tile lanes with stream infinity times zero'),
+    ('lane_subnormal_w0', 'tile lanes with an E4M3 subnormal stationary term'),
+    ('lane_subnormal_w1', 'tile lanes with an E5M2 subnormal stationary term'),
+    ('lane_subnormal_x0', 'tile lanes with an E4M3 subnormal stream term'),
+    ('lane_subnormal_x1', 'tile lanes with an E5M2 subnormal stream term'),
+    ('add_positions', 'leading-one positions of the FP32 add (1 to 30)'),
 ]
 
 DESCRIPTIONS = {
@@ -469,6 +793,18 @@ DESCRIPTIONS = {
                     'for runs with result back-pressure.',
     'resets': 'Four short jobs (V = 4, S and R of 1 or 2), for runs around resets.',
     'row': 'One fill and one job (V = 16, S = 2, R = 8) that every core of a row of eight receives.',
+    'lanes': 'Fifteen blocks that give each tile operand one special code, NaN in both formats, '
+             'E5M2-only NaN or infinity, at (r, r + shift) for shifts 0 to 4, and a block of zeros. '
+             'Sixteen jobs (V = 2, S = 1, R = 10) take every block at every offset in both '
+             'orientations, so each special code stands alone in every lane of every tile, and two '
+             'jobs put a stream infinity in each lane against the zeros.',
+    'edges': 'A zero in each stream lane against a block of +inf, subnormal stationary blocks in '
+             'both formats against stream values within two binades of 1, and a NaN, infinity or '
+             'subnormal in each stream lane. A job (V = 24, S = 2, R = 3) over a block with equal '
+             'rows pairs an exact first block sum with a second that cancels it to a chosen '
+             'remainder, reaching every leading-one position of the FP32 add twice, and with zero '
+             'block sums whose emax lies far above a small accumulator. The last jobs read all 16 '
+             'slice table entries and run S = 17, S = 9 and R = 31.',
 }
 
 
@@ -486,6 +822,10 @@ def readme(cases, num_acc):
         'in ``workload``, the rows of a block are filled in the order 0, 4, 1, 5, 2, 6 and so on,',
         'so that neighbouring fill beats use disjoint banks.',
         '',
+        'A tile lane is one of the 32 product units of one of the 8 tiles, 256 in all. The',
+        'leading-one position of the FP32 add counts in a frame that puts the larger operand at',
+        'bit 29, and bit 0 cannot lead.',
+        '',
     ]
     for case in cases:
         text = '* ``%s``: %s' % (case.name, DESCRIPTIONS[case.name])
@@ -493,7 +833,7 @@ def readme(cases, num_acc):
         lines += [line.replace('_=_', ' = ') for line in wrapped] + ['']
 
     names = [case.name for case in cases]
-    width = max(len(text) for key, text in COVERAGE_ROWS) + 2
+    width = max(len(text) for key, text in COVERAGE_ROWS + LANE_ROWS) + 2
     columns = [max(len(name), 8) for name in names]
     rule = ' '.join(['=' * width] + ['=' * c for c in columns])
     lines += [
@@ -511,6 +851,7 @@ def readme(cases, num_acc):
         ('block sums', lambda case: case.coverage['blocks']),
     ]
     rows += [(text, lambda case, key=key: case.coverage[key]) for key, text in COVERAGE_ROWS]
+    rows += [(text, lambda case, key=key: len(case.lanes[key])) for key, text in LANE_ROWS]
     for text, value in rows:
         lines.append(' '.join([text.ljust(width)] + [str(value(case)).ljust(c)
                                                      for case, c in zip(cases, columns)]).rstrip())

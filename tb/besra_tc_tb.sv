@@ -1438,6 +1438,12 @@ module besra_tc_tb;
       run_job(k, shape_r(job_shape(k)), limit_per_job);
   endtask
 
+  task automatic run_whole_case(input string name, input int limit_per_job);
+    load_case(name);
+    fill_blocks(16'hFFFF);
+    run_case_jobs(limit_per_job);
+  endtask
+
   task automatic test_formats();
     power_up();
     load_case("formats");
@@ -1454,6 +1460,12 @@ module besra_tc_tb;
       run_job(k, shape_r(job_shape(k)), 8000);
     end
     check_credits_home("after the formats case");
+
+    // special codes alone in every lane of every tile, and the edges of the FP32 add
+    east_consume_percent = 100;
+    run_whole_case("lanes", 8000);
+    run_whole_case("edges", 8000);
+    check_credits_home("after the lane cases");
   endtask
 
   task automatic test_vsweep();
@@ -2311,9 +2323,7 @@ module besra_tc_tb;
         fatal("+test=case needs +case=NAME");
       power_up();
       set_last_core(1'b1);
-      load_case(name);
-      fill_blocks(16'hFFFF);
-      run_case_jobs(8000);
+      run_whole_case(name, 8000);
       check_credits_home($sformatf("after case %s", name));
       finish_run();
     end
