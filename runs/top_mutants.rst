@@ -60,5 +60,5 @@ test set rather than of the design:
   extra writes store the value the accumulator already holds, or a value that
   the first slice of the next reduction replaces before it is read.
 
-The first run is from commit 57859a5's RTL with the bench of commit 7034559;
+The first run is from commit b6dcbfd;
 the second from commit 360dff1.
