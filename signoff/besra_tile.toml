@@ -3,6 +3,8 @@ design = "designs/besra_tile.json"
 
 [files]
 synth = "build/besra_tile/synth/synth.v"
+def = "build/besra_tile/6_final.def"
+gds = "build/besra_tile/6_final.gds"
 
 [[mode]]
 name = "func"

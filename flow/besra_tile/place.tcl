@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $level_dir/../lib/scan_order.tcl
+source $level_dir/../lib/scan_ports.tcl
 open_stage 2_scan $sdc $macro_libs
 set_routing_layers -signal $signal_layers
 
@@ -11,10 +13,12 @@ global_placement -timing_driven -density 0.7 -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 # Stitched by location once the flops have places; both ends of each chain lie
-# near the pin edge.
-set chains [order_chains [scan_flops] $chain_count 1]
+# near the pin edge. The flops of one clock gate stay together on a chain,
+# which halved the hold buffers of the shift paths after the clock tree.
+set chains [order_chains_by_gate [scan_flops] $chain_count 1]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" [lindex $chains $chain]
+    restore_port_buffer "scan_out\[$chain\]"
 }
 
 # REPAIR AND LEGALIZE

@@ -24,6 +24,7 @@ set margin_pins 1.08
 
 # LAYERS
 set signal_layers M2-M5
+set clock_layers M4-M5
 set pin_layer M5
 set strap_layer M5
 

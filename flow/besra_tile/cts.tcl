@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $level_dir/../lib/corners.tcl
+source $level_dir/../lib/clock_report.tcl
+open_stage_corners 3_place $sdc [dict create SS $macro_libs FF $macro_libs]
+set_routing_layers -signal $signal_layers
+
+# CLOCK TREE
+# All but two registers sit behind the 243 inferred leaf gates, so the tree
+# from clk_core mainly has to reach the gates. Clock wires are estimated on M5, where
+# the trunks run. LVT buffers gave 185 to 200 ps of insertion at SS, at the
+# edge of the tile's 200 ps share; SLVT ones gave 155 ps on the routed tile.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew 40 -apply_ndr none \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+connect_supplies
+
+# PORT BUDGETS
+# The port delays count from the registers' mean clock arrival, which exists
+# only now.
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# REPAIR
+# Test pins are freed for the repairs, so that the shift paths through every
+# scan input get hold padding too; sign-off times shift in its own mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+save_stage 4_cts
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_tree 4_cts

@@ -1,0 +1,128 @@
+# Clock pins of a macro master, taken off their nets before the clock tree is
+# built. Returns {instance net} pairs for join_clock_pins.
+proc detach_clock_pins {master_name pin_name} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set term [$inst findITerm $pin_name]
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        lappend detached [list $inst $net]
+        $term disconnect
+    }
+    puts "clock: [llength $detached] $master_name/$pin_name pins taken off their nets"
+    return $detached
+}
+
+# Each detached pin joins the leaf of its own net's register tree nearest to
+# it, reached from that net through buffers alone, so that it keeps its clock
+# and its gating and is clocked with the registers around it.
+proc join_clock_pins {detached pin_name} {
+    foreach pair $detached {
+        lassign $pair inst root
+        set term [$inst findITerm $pin_name]
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        set best ""
+        set best_distance 0
+        foreach net [register_leaves $root] {
+            lassign [[net_driver $net] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            set best $root
+        }
+        $term connect $best
+        puts [format "clock: %s/%s joins %s, %.1f um away" [$inst getName] $pin_name [$best getName] \
+            [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    }
+}
+
+# Nets behind a root net, through buffers, that reach register clock pins.
+proc register_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* $master] && [[$term getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        if {$registers && [net_driver $net] ne ""} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Buffers at the root of a clock, after its port, until the mean arrival at
+# its registers comes within half a buffer of the reference clock's at the
+# slow corner.
+proc balance_clock_root {clock reference buffer} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $clock]
+    set net [$port getNet]
+    lassign [[lindex [$port getBPins] 0] getBBox] x0 y0 x1 y1
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units - 1.0}]]
+    set target [mean_clock_arrival $reference SS]
+    set step 0.0
+    for {set count 0} {$count < 60} {incr count} {
+        set gap [expr {$target - [mean_clock_arrival $clock SS]}]
+        if {$gap < $step / 2} break
+        set before [expr {$target - $gap}]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer -location $location \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
+        estimate_parasitics -placement
+        set step [expr {[mean_clock_arrival $clock SS] - $before}]
+    }
+    puts [format "clock: %d buffers at the root of %s, mean arrival %.1f against %.1f of %s" \
+        $count $clock [mean_clock_arrival $clock SS] $target $reference]
+}
+
+# Latency and skew of each clock, and the arrival at each block's clock pin.
+proc report_clock_trees {stage} {
+    set out $::build_dir/reports/$stage.clock.rpt
+    set lines {}
+    foreach clock {clk_core clk_fabric} {
+        foreach corner {SS FF} {
+            lappend lines [format "%s %s mean arrival at registers %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            if {![$term isClocked] && [[$term getMTerm] getName] ni {clk clk_core}} continue
+            set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            with_output_to_variable text { report_arrival -scene SS -digits 1 $pin }
+            regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+            if {[info exists late]} {
+                lappend lines [format "%s/%s arrival at SS %s to %s ps" [$inst getName] [[$term getMTerm] getName] $early $late]
+                unset late
+            }
+        }
+    }
+    set summary [join $lines \n]
+    puts $summary
+    set file [open $out w]
+    puts $file $summary
+    close $file
+    report_clock_latency -include_internal_latency -digits 1 >> $out
+    report_clock_skew -digits 1 >> $out
+    report_clock_skew -hold -digits 1 >> $out
+}

@@ -1,0 +1,14 @@
+name,figure,value
+besra_tile,bench_vectors_per_cycle,1
+besra_tile,cell_area_um2,2834.6
+besra_tile,core_area_um2,4112
+besra_tile,die_area_um2,4269.64
+besra_tile,excepted_endpoints,0
+besra_tile,exceptions,4
+besra_tile,hold_slack_ns,0.009596
+besra_tile,period_ns,1
+besra_tile,power_mw,3.52187
+besra_tile,setup_slack_ns,0.086326
+besra_tile,synth_cells,15151
+besra_tile,timed_endpoints,15840
+besra_tile,wire_length_um,84842.6
