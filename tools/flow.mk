@@ -64,22 +64,48 @@ $(eval $(call stamp,$(BUILD)/$(1)/place.sha,$(BUILD)/$(1)/2_scan.odb $$($(1)_SET
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
 	$(call laypnr_stage,$(1),3_place,flow/$(1)/place.tcl,$(2))
 
-$(eval $(call stamp,$(BUILD)/$(1)/views.sha,$(BUILD)/$(1)/3_place.odb $$($(1)_SETTINGS) flow/$(1)/views.tcl))
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sha
-	$(call laypnr_stage,$(1),views_ss,flow/$(1)/views.tcl,$(2),FLOW_CORNER=SS)
-	$(call laypnr_stage,$(1),views_tt,flow/$(1)/views.tcl,$(2),FLOW_CORNER=TT)
-	$(call laypnr_stage,$(1),views_ff,flow/$(1)/views.tcl,$(2),FLOW_CORNER=FF)
-$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef ;
-
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 scan-$(1): $(BUILD)/$(1)/2_scan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
+.PHONY: floorplan-$(1) scan-$(1) place-$(1)
+endef
+
+# LATER STAGES
+# Clock tree, routing and fill of a hardened level. They read both corners,
+# so their inputs also hold the corner scripts.
+# $(call later_stage,LEVEL,STAGE,PREVIOUS,SCRIPT,NETLIST)
+define later_stage
+$(eval $(call stamp,$(BUILD)/$(1)/$(2).sha,$(BUILD)/$(1)/$(3).odb $$($(1)_SETTINGS) flow/lib/corners.tcl flow/lib/clock_report.tcl $(4)))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	$(call laypnr_stage,$(1),$(2),$(4),$(5))
+endef
+
+# VIEWS
+# One session a corner, from the final database.
+# $(call views,LEVEL,FINAL,NETLIST)
+define views
+$(eval $(call stamp,$(BUILD)/$(1)/views.sha,$(BUILD)/$(1)/$(2).odb $$($(1)_SETTINGS) flow/$(1)/views.tcl))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sha
+	$(call laypnr_stage,$(1),views_ss,flow/$(1)/views.tcl,$(3),FLOW_CORNER=SS)
+	$(call laypnr_stage,$(1),views_tt,flow/$(1)/views.tcl,$(3),FLOW_CORNER=TT)
+	$(call laypnr_stage,$(1),views_ff,flow/$(1)/views.tcl,$(3),FLOW_CORNER=FF)
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef ;
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
-.PHONY: floorplan-$(1) scan-$(1) place-$(1) views-$(1)
+.PHONY: views-$(1)
 endef
 
 $(eval $(call synthesis,besra_tile,$(TILE_RTL),,))
-$(eval $(call layout,besra_tile,$(BUILD)/besra_tile/synth/synth.v,))
+$(eval $(call layout,besra_tile,$(BUILD)/besra_tile/synth/synth.v,flow/lib/scan_order.tcl flow/lib/scan_ports.tcl))
+TILE_NETLIST := $(BUILD)/besra_tile/synth/synth.v
+$(eval $(call later_stage,besra_tile,4_cts,3_place,flow/besra_tile/cts.tcl,$(TILE_NETLIST)))
+$(eval $(call later_stage,besra_tile,5_route,4_cts,flow/besra_tile/route.tcl,$(TILE_NETLIST)))
+$(eval $(call later_stage,besra_tile,6_final,5_route,flow/besra_tile/finish.tcl,$(TILE_NETLIST)))
+$(eval $(call views,besra_tile,6_final,$(TILE_NETLIST)))
+$(BUILD)/besra_tile/6_final.gds $(BUILD)/besra_tile/6_final.def: $(BUILD)/besra_tile/6_final.odb ;
+cts-besra_tile: $(BUILD)/besra_tile/4_cts.odb
+route-besra_tile: $(BUILD)/besra_tile/5_route.odb
+final-besra_tile: $(BUILD)/besra_tile/6_final.odb
+.PHONY: cts-besra_tile route-besra_tile final-besra_tile
 $(eval $(call synthesis,besra_tc,$(TOP_RTL),besra_tile,$(KIT_LIB)/fakeram_256x64.lib $(TILE_VIEWS)/besra_tile_ss.lib))
 $(eval $(call layout,besra_tc,$(BUILD)/besra_tc/synth/synth.v,$(TILE_VIEW_FILES)))
 
@@ -92,18 +118,19 @@ groute-besra_tc: $(BUILD)/besra_tc/4_groute.odb
 
 # PICTURES
 # Pictures are cut to 64 colours, which keeps them small for the repository.
-# $(call picture,LEVEL,STAGE,LEFS)
+# $(call picture,LEVEL,STAGE,LEFS[,NAME])
 define picture
-runs/$(1)_$(2).png: $(BUILD)/$(1)/$(2).odb flow/lib/image.tcl
+runs/$(1)_$(or $(4),$(2)).png: $(BUILD)/$(1)/$(2).odb flow/lib/image.tcl
 	@mkdir -p runs
 	IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_LEFS="$(3)" IMAGE_WIDTH=480 IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/lib/image.tcl > $(BUILD)/$(1)/logs/$(2).image.log 2>&1 || (tail $(BUILD)/$(1)/logs/$(2).image.log; exit 1)
 	convert $$@ -colors 64 $$@
-image-$(1): runs/$(1)_$(2).png
+image-$(1): runs/$(1)_$(or $(4),$(2)).png
 .PHONY: image-$(1)
 endef
 
 $(eval $(call picture,besra_tile,3_place,))
+$(eval $(call picture,besra_tile,6_final,,route))
 $(eval $(call picture,besra_tc,3_place,$(KIT_LEF)/fakeram_256x64.lef $(TILE_VIEWS)/besra_tile.lef))
 
 # EQUIVALENCE
@@ -163,7 +190,13 @@ runs/besra_tc_4_groute_congestion.png: $(BUILD)/besra_tc/4_groute.odb flow/lib/c
 congestion-besra_tc: runs/besra_tc_4_groute_congestion.png
 .PHONY: congestion-besra_tc
 
+# SIGN-OFF OF THE TILE
+# The whole run, on the routed tile; the top's run needs it to have passed.
+signoff-besra_tile: $(BUILD)/besra_tile/6_final.odb
+	$(SIGNOFF) run signoff/besra_tile.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/besra_tile
+.PHONY: signoff-besra_tile
+
 # WHOLE LEVELS
-flow-besra_tile: place-besra_tile check-floorplan-besra_tile image-besra_tile views-besra_tile
+flow-besra_tile: final-besra_tile check-floorplan-besra_tile image-besra_tile views-besra_tile
 flow-besra_tc: groute-besra_tc check-floorplan-besra_tc image-besra_tc congestion-besra_tc
 .PHONY: flow-besra_tile flow-besra_tc
