@@ -31,7 +31,8 @@ module besra_tc_drain (
   reg  [1:0]   write_pointer;
   reg  [1:0]   read_pointer;
   reg  [2:0]   count;
-  wire         fifo_empty;
+  wire [2:0]   count_next;
+  reg          fifo_empty;
   wire         fifo_full;
   wire         departure;
   wire         output_free;
@@ -84,7 +85,6 @@ module besra_tc_drain (
   // register, and skip the FIFO when it is empty.
   assign departure = result_valid & result_ready;
   assign output_free = ~result_valid | departure;
-  assign fifo_empty = (count == 3'd0);
   assign fifo_full = (count == 3'd4);
   assign fifo_to_output = ~core_closed & output_free & ~fifo_empty;
   assign capture_to_output = ~core_closed & output_free & fifo_empty & capture_valid;
@@ -98,11 +98,14 @@ module besra_tc_drain (
     end
   end
 
+  assign count_next = count + {2'd0, capture_to_fifo} - {2'd0, fifo_to_output};
+
   always @(posedge clk) begin
     if (core_reset) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       count <= 3'd0;
+      fifo_empty <= 1'b1;
     end else begin
       if (capture_to_fifo) begin
         write_pointer <= write_pointer + 2'd1;
@@ -110,7 +113,8 @@ module besra_tc_drain (
       if (fifo_to_output) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      count <= count + {2'd0, capture_to_fifo} - {2'd0, fifo_to_output};
+      count <= count_next;
+      fifo_empty <= (count_next == 3'd0);
     end
   end
 

@@ -218,6 +218,21 @@ module besra_tc_issue (
   end
 
   // ASSERTIONS
+  // The tiles' T0 takes the vector register on every edge with the registered
+  // hold low, so these two copy what T0 last took. They feed the assertions
+  // alone, and synthesis drops them.
+  reg       captured_valid;
+  reg [4:0] captured_acc;
+  always @(posedge clk) begin
+    if (advance) begin
+      captured_valid <= vec_valid;
+      captured_acc <= vec_acc;
+    end
+  end
+
+  accumulator_spacing : assert property (@(posedge clk) disable iff (!rst_core_n || core_reset)
+    !(advance && vec_valid && captured_valid) || vec_acc != captured_acc);
+
   no_issue_in_hold : assert property (@(posedge clk) disable iff (!rst_core_n || core_reset)
     !hold_registered || !fifo_read);
 

@@ -551,9 +551,6 @@ module besra_tile #(
         end
     endgenerate
 
-    accumulator_spacing: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-        !(capture && t0_valid) || vec_acc != t0_acc);
-
     frozen_in_hold: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
         !$past(rst_n && hold_registered) || (t0_valid == $past(t0_valid) && t9_valid == $past(t9_valid)
         && (!t0_valid || t0_vector == $past(t0_vector)) && (!t9_valid || t9_result == $past(t9_result))));
