@@ -1,0 +1,78 @@
+# INPUTS
+# Each level's sign-off output holds its final netlist, DEF, parasitics and
+# report.
+CHECKS_BUILD ?= build/checks
+CHECK_TOP ?= build/signoff/besra_tc
+CHECK_TILE ?= build/signoff/besra_tile
+CHECK_VIEWS ?= build/besra_tile/views
+CHECK_TILE_SYNTH ?= build/besra_tile/synth/results.txt
+CHECK_THREADS ?= 3
+CHECK_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The cell models for simulation come from the typical Liberty of the
+# flavours that the netlists use.
+CHECK_MODEL_LIBS := $(foreach flavour,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib \
+    $(CHECK_NLDM)/asap7sc7p5t_INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
+    $(foreach group,SIMPLE AO OA,$(CHECK_NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_211120.lib.gz))
+CHECK_BANK_MODEL := tb/models/fakeram_256x64.v
+
+PROJECT_CHECKS := flat-timing clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift
+
+.PHONY: checks $(addprefix check-,$(PROJECT_CHECKS))
+
+# $(call check_log,NAME,COMMAND) runs COMMAND with its output kept in the build
+# folder, and shows it.
+define check_log
+	@mkdir -p $(CHECKS_BUILD)
+	@$(2) > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; cat $(CHECKS_BUILD)/$(1).log; \
+	    grep -q '^$(1): PASS' $(CHECKS_BUILD)/$(1).log && exit $$status || exit 1
+endef
+
+# FLAT TIMING
+check-flat-timing:
+	$(call check_log,flat_timing,FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) FLAT_BUILD=$(CHECKS_BUILD)/flat_timing \
+	    FLAT_JOBS=$(CHECK_THREADS) sta -no_splash -exit scripts/flat_timing.tcl)
+
+check-clock-insertion:
+	$(call check_log,clock_insertion,FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) \
+	    FLAT_BUILD=$(CHECKS_BUILD)/clock_insertion sta -no_splash -threads 1 -exit scripts/clock_insertion.tcl)
+
+# FLOORPLAN, THRESHOLD VOLTAGES AND LAYERS
+check-layout-targets:
+	$(call check_log,layout_targets,$(PYTHON) scripts/layout_targets.py --tile-netlist $(CHECK_TILE)/layout/final.v \
+	    --top-netlist $(CHECK_TOP)/layout/final.v --tile-def $(CHECK_TILE)/layout/final.def \
+	    --top-def $(CHECK_TOP)/layout/final.def --tile-synth $(CHECK_TILE_SYNTH))
+
+check-pin-pairs:
+	$(call check_log,pin_pairs,$(PYTHON) scripts/pin_pairs.py --def $(CHECK_TOP)/layout/final.def)
+
+# POWER
+check-idle-power:
+	$(call check_log,idle_power,$(PYTHON) scripts/idle_power.py --top $(CHECK_TOP) --tile $(CHECK_TILE) \
+	    --liberty $(CHECK_MODEL_LIBS) --rtl tb/besra_tc_tb.sv $(CHECK_BANK_MODEL) --build $(CHECKS_BUILD)/idle_power \
+	    --threads $(CHECK_THREADS))
+
+check-ir-drop:
+	$(call check_log,ir_drop,$(PYTHON) scripts/ir_drop.py --tile $(CHECK_TILE)/report.json --top $(CHECK_TOP)/report.json)
+
+# VIEWS
+check-liberty-ports:
+	$(call check_log,liberty_ports,$(PYTHON) scripts/liberty_ports.py --tile $(CHECK_TILE) --views $(CHECK_VIEWS) \
+	    --build $(CHECKS_BUILD)/liberty_ports --jobs $(CHECK_THREADS))
+
+# SCAN
+check-scan-shift:
+	$(call check_log,scan_shift,$(PYTHON) scripts/scan_shift.py --top $(CHECK_TOP)/layout/final.v \
+	    --tile $(CHECK_TILE)/layout/final.v --liberty $(CHECK_MODEL_LIBS) --models $(CHECK_BANK_MODEL) \
+	    --build $(CHECKS_BUILD)/scan_shift --threads $(CHECK_THREADS))
+
+# ALL
+# One check after another, so that none takes more than its share of
+# threads; every check runs even after one has failed.
+checks:
+	@failed=""; \
+	for check in $(addprefix check-,$(PROJECT_CHECKS)) reset-x-test; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS"
