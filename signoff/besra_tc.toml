@@ -4,6 +4,8 @@ related_clocks = [["clk_core", "clk_fabric"]]
 
 [files]
 synth = "build/besra_tc/synth/synth.v"
+def = "build/besra_tc/8_final.def"
+gds = "build/besra_tc/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -89,8 +91,23 @@ name = "fakeram_256x64"
 [[macro]]
 name = "besra_tile"
 lef = "build/besra_tile/views/besra_tile.lef"
+gds = "build/besra_tile/6_final.gds"
 lib = { slow = "build/besra_tile/views/besra_tile_ss.lib", typical = "build/besra_tile/views/besra_tile_tt.lib", fast = "build/besra_tile/views/besra_tile_ff.lib" }
 
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_rresp"]
+reason = "every AXI4-Lite read answers OKAY; only writes can answer SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+         "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]",
+         "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[27]", "axi_wdata[28]",
+         "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are word-aligned, so the byte offset of an address is not decoded, and the listed data bits are reserved in every register and stored nowhere"
 
 [[crossing]]
 scheme = "reset"

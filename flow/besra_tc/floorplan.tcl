@@ -64,7 +64,10 @@ foreach name $tiles index {0 1 2 3 4 5 6 7} {
 set bank_master [$db findMaster fakeram_256x64]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set bank_y [expr {$band_bottom + round(($band_height - $bank_height) / 2 / $row_height) * $row_height}]
+# The banks' pins lie on M4 on a multiple of the M4 track pitch from their
+# origin, so the origin goes on that pitch too, or the router finds no way in.
+set bank_y [expr {$band_bottom + ($band_height - $bank_height) / 2}]
+set bank_y [expr {round($bank_y / $bank_pin_pitch) * $bank_pin_pitch}]
 set banks [instances_of fakeram_256x64]
 if {[llength $banks] != 8} {
     error "expected 8 banks, found [llength $banks]"
@@ -85,8 +88,10 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # ROWS
 # Rows beside the tile rows are removed: the channels between tiles hold no
 # logic, and the strips west and east of the tiles serve nothing. What stays
-# is the band and the strips along the north and south edges.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# is the band and the strips along the north and south edges. The row that
+# touches a macro goes too, because its rail would reach 9 nm into the
+# macro's obstruction.
+cut_rows -halo_width_x $macro_row_halo_x -halo_width_y $macro_row_halo_y
 set removed 0
 foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -99,10 +104,8 @@ foreach row [[ord::get_db_block] getRows] {
 puts "rows: $removed pieces beside the tile rows removed"
 
 # TAPS
-# Rows run up to the macros, so that the hold-buffer rows beside the banks and
-# the band's rows along the tile edges are kept whole.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 0 -halo_width_y 0
+    -halo_width_x $macro_row_halo_x -halo_width_y $macro_row_halo_y
 
 source $level_dir/pdn.tcl
 source $level_dir/pins.tcl

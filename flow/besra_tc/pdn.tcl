@@ -12,9 +12,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
+# M7, M8 and M9 carry most of the static drop, which grows with the square of
+# their pitch; at these pitches the top keeps within its 2% share.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -30,7 +32,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # M4 rails take vias from the M5 straps over them.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells besra_tile
 add_pdn_connect -grid tiles -layers {M5 M6}
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64
+# The straps of the band keep a halo from the banks, so that the vias of a
+# strap beside a bank's pin edge leave the pins' M4 wires their end spacing.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
+    -halo [list $macro_row_halo_x $macro_row_halo_y $macro_row_halo_x $macro_row_halo_y]
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen

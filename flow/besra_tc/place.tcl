@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 2_scan $sdc $macro_libs
 set_routing_layers -signal $signal_layers
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -13,8 +14,10 @@ set margin_edge [expr {$margin_edge_rows * $row_height}]
 set band_bottom [expr {$margin_edge + $tile_height}]
 set band_top [expr {$band_bottom + $band_rows * $row_height}]
 
-# Port buffers in the base flavour; SLVT stays for paths that need it.
+# Port buffers in the base flavour; SLVT stays for paths that need it. Later
+# repairs keep them.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+set_opt_config -keep_port_buffers 1
 
 # PORT REGISTERS
 # Each register that a port reaches through buffers and inverters alone is
@@ -110,14 +113,12 @@ foreach name {fill_data fill_addr fill_valid fill_ready axi_awaddr axi_awvalid a
 }
 set south_ports [concat [bus_bits result_data] result_valid result_last result_ready]
 
-# The pass register reads the west pins and drives the east pins, so it is
-# left free: the placer sets it where the two halves of its path are even.
+# The pass register reads the west pins and drives the east pins. It stands
+# at the west end beside the local register, which reads the same pins, and
+# its outputs cross the macro on M6 and M7 over the tile rows.
 set west [port_registers $west_ports]
 set east [port_registers $east_ports]
-set pass [dict filter $west script {name inst} { dict exists $east $name }]
-set west [dict filter $west script {name inst} { expr {![dict exists $pass $name]} }]
-set east [dict filter $east script {name inst} { expr {![dict exists $pass $name]} }]
-puts "port registers: [dict size $pass] pass registers left free"
+set east [dict filter $east script {name inst} { expr {![dict exists $west $name]} }]
 keep_near_edge west_ports $west west
 keep_near_edge east_ports $east east
 keep_near_edge north_ports [port_registers $north_ports] north
@@ -177,6 +178,44 @@ foreach {clock count} [list clk_core [expr {$top_chains - $fabric_chains}] clk_f
     }
 }
 
+# Synthesis drove the unused scan outputs from a tie through a buffer. That
+# net keeps the port's name once the port leaves it, and a netlist written
+# from the layout would give the port two drivers, so it goes.
+for {set chain $first_top_chain} {$chain < $first_top_chain + $top_chains} {incr chain} {
+    set old [$block findNet "scan_out\[$chain\]"]
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        remove_unloaded_net $old
+    }
+}
+
+# STREAM PASS BUS
+# The inverter behind each pass register moves beside it and drives the
+# crossing to the east pin's buffer, which moves to its pin, on M6 and M7
+# with one repeater halfway.
+# More repeaters on these layers only slow it, so repair leaves these nets as
+# they are.
+set pass_drivers [stream_pass_drivers]
+foreach inst $pass_drivers {
+    set register [stream_pass_register $inst]
+    $inst swapMaster [$db findMaster $pass_driver]
+    $inst setLocation {*}[$register getLocation]
+    set net [[$inst findITerm Y] getNet]
+    set port_buffer [lindex [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; $term getInst }] 0]
+    set pin_box [[lindex [[lindex [[[$port_buffer findITerm Y] getNet] getBTerms] 0] getBPins] 0] getBBox]
+    $port_buffer setLocation [expr {[$pin_box xMin] - [[$port_buffer getMaster] getWidth]}] [$pin_box yMin]
+    lassign [$inst getLocation] x0 y0
+    lassign [$port_buffer getLocation] x1 y1
+    set repeater [insert_buffer -net [get_nets [$net getName]] -buffer_cell $pass_repeater \
+        -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+        -buffer_name pass_repeater -net_name pass_bus]
+    foreach pin {A Y} {
+        set half [[[$block findInst [get_full_name $repeater]] findITerm $pin] getNet]
+        $half setDoNotTouch 1
+        set_net_routing -layers $pass_layers [get_nets [$half getName]]
+    }
+}
+puts "stream pass: [llength $pass_drivers] drivers of $pass_driver and repeaters of $pass_repeater on $pass_layers"
+
 # REPAIR AND LEGALIZE
 # The root gates were held through global placement; legalization may now
 # move them by a site or two, off the taps.
@@ -188,7 +227,12 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 # Nets across the band and over the tile rows get repeaters every 50 um at
 # most, where their wire delay overtakes a buffer's.
-repair_design -max_wire_length 50
+# scan_en and test_mode are constants in both modes' constraints, so their
+# nets, and the test enable of every clock gate behind them, would keep all
+# their loads; they are repaired as free inputs and held again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 50 -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -3,11 +3,20 @@ open_stage 3_place $sdc $macro_libs
 set_routing_layers -signal $signal_layers
 
 # GLOBAL ROUTE
-# The first global route of the floorplan: it is allowed to end with overflow,
-# so that the congestion report shows where the band runs short of tracks.
 file mkdir $build_dir/reports
-global_route -allow_congestion -congestion_report_file $build_dir/reports/4_groute.congestion.rpt \
-    -guide_file $build_dir/4_groute.guide -verbose
+global_route -congestion_report_file $build_dir/reports/4_groute.congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# Only the paths that the routes made late are repaired: buffering every long
+# route again overfills the band. Cells that move are routed again.
+estimate_parasitics -global_routing
+repair_timing -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/4_groute.congestion.rpt
+write_guides $build_dir/4_groute.guide
+check_placement -verbose
+connect_supplies
 
 save_stage 4_groute
 estimate_parasitics -global_routing

@@ -3,13 +3,22 @@ source $level_dir/../lib/kit.tcl
 source $level_dir/../lib/scan.tcl
 source $level_dir/../lib/report.tcl
 source $level_dir/../lib/pins.tcl
+source $level_dir/../lib/stream.tcl
+source $level_dir/../lib/corners.tcl
+source $level_dir/../lib/clock.tcl
+source $level_dir/../lib/rows.tcl
+source $level_dir/../lib/nets.tcl
 
 # DESIGN
 set design besra_tc
 set sdc $level_dir/func.sdc
 set tile_views $::env(FLOW_TILE_VIEWS)
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $tile_views/besra_tile.lef]
+set tile_layout [file join [file dirname $tile_views] 6_final.gds]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $tile_views/besra_tile_ss.lib]
+set corner_macro_libs [dict create \
+    SS [list $platform_dir/lib/NLDM/fakeram_256x64.lib $tile_views/besra_tile_ss.lib] \
+    FF [list $platform_dir/lib/NLDM/fakeram_256x64.lib $tile_views/besra_tile_ff.lib]]
 
 # OUTLINE
 # The die follows from the tile's own outline: four tiles across with their
@@ -25,6 +34,8 @@ set margin_edge_rows 23                ;# 6.2 um north and south, for the port r
 set band_rows 223                      ;# 60.2 um centre band
 set core_inset_x 0.432
 set core_inset_y 0.54
+set macro_row_halo_x 1.08              ;# rows and straps stop 20 sites short of a macro
+set macro_row_halo_y 0.27              ;# and one row
 
 # BAND
 # Banks B0 to B3 stand in the west half with their pins turned east, B4 to B7
@@ -32,12 +43,49 @@ set core_inset_y 0.54
 # the middle of the band. Each has 10 um of rows beside its pin edge for hold
 # buffers.
 set bank_gap 10.368
+set bank_pin_pitch 0.048               ;# M4 track pitch, from a track offset of 0.012
 set band_west_logic 12.096             ;# stream pass and local registers at the west end
 
 # LAYERS
 set signal_layers M2-M7
 set stream_pin_layer M4
 set edge_pin_layer M7
+set clock_layers M4-M7
+
+# STREAM PASS BUS
+set pass_layers M6-M7                  ;# over the tile rows
+set pass_driver INVx8_ASAP7_75t_L
+set pass_repeater BUFx6f_ASAP7_75t_L   ;# halfway across
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set bank_clock_buffer BUFx6f_ASAP7_75t_L
+set clock_max_skew 40                  ;# ps, of the 100 ps limit; the rest is left to routing
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# REPAIR
+set setup_margin 10                    ;# ps
+set hold_margin 5                      ;# ps, at SS and FF
+set split_buffer BUFx4_ASAP7_75t_L      ;# on routed wires whose slew is over the limit
+set hold_buffer_percent 40             ;# the shift paths between gated branches take most
+
+# ROUTE AND FILL
+set route_time_limit 3000              ;# s
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${fill}_ASAP7_75t_$flavour
+    }
+}
+
+# ECO
+set eco_setup_margin 5                 ;# ps
+set eco_hold_margin 3                  ;# ps
+set eco_route_time_limit 1800          ;# s
+set eco_rounds 2
 
 # SCAN
 set top_chains 8

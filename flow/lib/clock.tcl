@@ -14,10 +14,13 @@ proc detach_clock_pins {master_name pin_name} {
     return $detached
 }
 
-# Each detached pin joins the leaf of its own net's register tree nearest to
-# it, reached from that net through buffers alone, so that it keeps its clock
-# and its gating and is clocked with the registers around it.
-proc join_clock_pins {detached pin_name} {
+# Each detached pin gets a buffer of its own beside it, fed from the net that
+# feeds the leaf of its own net's register tree nearest to it. It keeps its
+# clock and its gating, is clocked with the registers around it, and loads
+# no leaf with its wire.
+proc join_clock_pins {detached pin_name buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
     foreach pair $detached {
         lassign $pair inst root
         set term [$inst findITerm $pin_name]
@@ -35,12 +38,20 @@ proc join_clock_pins {detached pin_name} {
                 set best_distance $distance
             }
         }
-        if {$best eq ""} {
-            set best $root
+        set feed $root
+        if {$best ne "" && [net_driver $best] ne ""} {
+            set feed [[[net_driver $best] findITerm A] getNet]
         }
-        $term connect $best
-        puts [format "clock: %s/%s joins %s, %.1f um away" [$inst getName] $pin_name [$best getName] \
-            [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+        set name "[$inst getName]_$pin_name"
+        set tap [odb::dbInst_create $block $master ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$tap findITerm A] connect $feed
+        [$tap findITerm Y] connect $net
+        $term connect $net
+        $tap setLocation [expr {int($x)}] [expr {int($y)}]
+        $tap setPlacementStatus PLACED
+        puts [format "clock: %s/%s joins %s through %s" [$inst getName] $pin_name [$feed getName] [$tap getName]]
     }
 }
 
@@ -76,7 +87,6 @@ proc balance_clock_root {clock reference buffer} {
     set block [ord::get_db_block]
     set port [$block findBTerm $clock]
     set net [$port getNet]
-    lassign [[lindex [$port getBPins] 0] getBBox] x0 y0 x1 y1
     set box [[lindex [$port getBPins] 0] getBBox]
     set units [$block getDbUnitsPerMicron]
     set location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units - 1.0}]]

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage_corners 5_cts $sdc $corner_macro_libs
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# Wires whose slew is over the limit are split twice over. The test controls
+# are freed for it, because timing leaves constant nets without slews, and
+# sign-off judges the slews of the clock gates' test enables all the same.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+split_slow_wires $split_buffer
+estimate_parasitics -global_routing
+split_slow_wires $split_buffer
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_route.congestion.rpt
+connect_supplies
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# FILL
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+save_stage 6_route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 6_route
+report_clock_trees 6_route

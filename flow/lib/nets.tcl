@@ -1,0 +1,46 @@
+# Removes a net that drives nothing, with the buffers and ties that drive it
+# alone, back to the first cell that has other loads.
+proc remove_unloaded_net {net} {
+    set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+    if {[llength $loads] || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set driver [net_driver $net]
+    odb::dbNet_destroy $net
+    if {$driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+        return 1
+    }
+    set input [$driver findITerm A]
+    set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    if {$upstream ne "NULL"} {
+        remove_unloaded_net $upstream
+    }
+    return 1
+}
+
+# Each input pin whose slew is over its limit on the routed estimate gets a
+# buffer halfway along the wire from its driver, which cuts the wire's delay
+# to about a quarter.
+proc split_slow_wires {buffer} {
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set block [ord::get_db_block]
+    set split 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$inst eq "NULL"} continue
+        set term [$inst findITerm $pin_name]
+        if {$term eq "NULL" || ![$term isInputSignal]} continue
+        set driver [net_driver [$term getNet]]
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set units [$block getDbUnitsPerMicron]
+        insert_buffer -load_pins [get_pins $inst_name/$pin_name] -buffer_cell $buffer \
+            -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+            -buffer_name slew_split -net_name slew_split
+        incr split
+    }
+    puts "slew: $split wires split halfway"
+}
