@@ -1,0 +1,31 @@
+# LATER STAGES OF THE TOP
+# Clock tree, detailed route, ECO and final layout of besra_tc, each from the
+# database of the stage before, with the same stamps as the earlier stages.
+TOP_BUILD := $(BUILD)/besra_tc
+TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
+TOP_LAYOUT_LIB := flow/lib/stream.tcl flow/lib/corners.tcl flow/lib/clock.tcl flow/lib/rows.tcl flow/lib/nets.tcl
+TOP_SETTINGS = $(besra_tc_SETTINGS) $(TOP_LAYOUT_LIB) $(TILE_VIEWS)/besra_tile_ff.lib
+TILE_GDS := $(BUILD)/besra_tile/6_final.gds
+
+# $(call top_stage,STAGE,BEFORE,SCRIPT,TARGET[,EXTRA_INPUTS])
+define top_stage
+$(eval $(call stamp,$(TOP_BUILD)/$(1).sha,$(TOP_BUILD)/$(2).odb $$(TOP_SETTINGS) $(3) $(5)))
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha
+	$$(call laypnr_stage,besra_tc,$(1),$(3),$(TOP_NETLIST))
+$(4): $(TOP_BUILD)/$(1).odb
+.PHONY: $(4)
+endef
+
+$(eval $(call top_stage,5_cts,4_groute,flow/besra_tc/cts.tcl,cts-besra_tc))
+$(eval $(call top_stage,6_route,5_cts,flow/besra_tc/droute.tcl,route-besra_tc))
+$(eval $(call top_stage,7_eco,6_route,flow/besra_tc/eco.tcl,eco-besra_tc))
+$(eval $(call top_stage,8_final,7_eco,flow/besra_tc/final.tcl,final-besra_tc,$(TILE_GDS)))
+
+$(TOP_BUILD)/8_final.gds $(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb ;
+$(eval $(call picture,besra_tc,8_final,$(KIT_LEF)/fakeram_256x64.lef $(TILE_VIEWS)/besra_tile.lef,route))
+
+# SIGN-OFF OF THE TOP
+# The whole run; it needs the tile's own whole run to have passed.
+signoff-besra_tc: $(TOP_BUILD)/8_final.odb
+	$(SIGNOFF) run signoff/besra_tc.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/besra_tc
+.PHONY: signoff-besra_tc
