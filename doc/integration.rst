@@ -61,7 +61,11 @@ Clocks
 their rising edges aligned, so every ``clk_fabric`` edge coincides with a
 ``clk_core`` edge. The macro has no synchronizer between them, and its own
 analysis takes the two pins as aligned. The chip's clock tree therefore treats
-the two pins as sinks of one tree, balanced to each other. Both pins sit at the
+the two pins as sinks of one tree, balanced to each other. The paths between
+the two clocks inside the macro do not appear in its Liberty models, so a skew
+between the pins eats their margin unseen. A limit for that skew has not been
+derived yet, and until it is the pins should be balanced as tightly as the
+chip's tree allows. Both pins sit at the
 middle of the north edge. The insertion delay inside the macro, up to 595 ps,
 is carried in the Liberty models.
 

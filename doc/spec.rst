@@ -655,3 +655,20 @@ With ``result_ready`` high in every cycle the FIFO holds at most two beats, the
 one on ``result_data`` and the one written behind it. Four entries therefore
 take the beats in flight and let the drain run at one beat a cycle with
 ``hold`` low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 895c719 with this outline. From here on every RTL
+change needs a reason from a report, a review or a failing test, and the
+landing checks include coverage.
+
+================= =====================================
+Item              Value
+================= =====================================
+die               283.500 x 213.570 um
+die area          60,547 um2
+aspect ratio      1.327, long side east-west
+tile              60.588 x 70.470 um, 4,269.6 um2
+tile utilization  58.0% at the start (synthesized cells)
+================= =====================================

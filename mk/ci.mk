@@ -13,10 +13,10 @@ ci: ci-model
 ci-model: model-test cases-check
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/besra_tile.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/besra_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/tile_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/besra_tc.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/besra_tc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/top_function
 
 ci-layout:
 	$(MAKE) FLOW_THREADS=4 place-besra_tile

@@ -16,8 +16,16 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 5     besra_tile placement        +45.6   0        -5.1    n/a      n/a   15,735   2,738.5   first_placement.rst
 6     besra_tc   placement        +52.5   0        +13.3   n/a      n/a   39,930   7,374.1   first_placement.rst
 7     besra_tc   global route     -52.5   -248.6   +14.9   1        n/a   39,930   7,374.1   top_global_route.rst
+8     besra_tile sign-off, routed +86.3   0        +9.6    0        0     17,088   2,834.6   besra_tile_route.rst
+9     besra_tc   global route     +37.2   0        n/a     0        n/a   n/a      n/a       besra_tc_route.rst
+10    besra_tc   sign-off, routed +96.6   0        +5.7    0        1     52,219   8,481.8   besra_tc_route.rst
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
 fan-out, before any repair). Rows 1 to 7 come from commit 12b2920 and the
-RTL of commit 26a0f8c (row 1 from commit 0e81472).
+RTL of commit 26a0f8c (row 1 from commit 0e81472). Rows 8 to 10 are the
+sign-off command's figures (setup at func SS, hold at the worst corner, DRC
+markers outside the classes that stock blocks also show): row 8 from commit
+c38b4e3, rows 9 and 10 from the layout of commit 17b7a0c before its last
+test-enable fix. Timing from row 8 on is with propagated clocks and extracted
+parasitics.
