@@ -81,6 +81,9 @@ def view_figures(path):
                         key = ("setup" if kind == "setup_rising" else "hold", pin["name"], edge)
                         figures[key] = table_value(tables[table], templates, constraint_point)
             elif kind == "rising_edge":
+                # A timer adds the model's own pin capacitance to the load on
+                # the net, so the arc is read at their sum.
+                delay_point["total_output_net_capacitance"] = OUTPUT_LOAD_FF + float(pin["attrs"].get("capacitance", 0.0))
                 # The model gives an early and a late arc; a timer takes the
                 # least of them for hold and the greatest for setup.
                 for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):

@@ -13,6 +13,10 @@ read_spef [flat_file $tile/parasitics/$corner.spef]
 # compared so with PORTS_CLOCKS=ideal.
 set ideal [expr {[info exists ::env(PORTS_CLOCKS)] && $::env(PORTS_CLOCKS) eq "ideal"}]
 set ::clock_tree_built [expr {!$ideal}]
+# The views are written without the constraints' driving cells, which the
+# timer would count into every arc, so the layout is timed without them too.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
 read_sdc [flat_file flow/besra_tile/func.sdc]
 if {$ideal} {
     unset_propagated_clock [all_clocks]
