@@ -13,3 +13,4 @@ include mk/model.mk
 -include tools/flow_top.mk
 -include mk/checks.mk
 include mk/ci.mk
+include mk/handoff.mk
