@@ -29,3 +29,14 @@ $(eval $(call picture,besra_tc,8_final,$(KIT_LEF)/fakeram_256x64.lef $(TILE_VIEW
 signoff-besra_tc: $(TOP_BUILD)/8_final.odb
 	$(SIGNOFF) run signoff/besra_tc.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/besra_tc
 .PHONY: signoff-besra_tc
+
+# VIEWS OF THE TOP
+# LEF, and Liberty at SS, TT and FF, each in a session of its own.
+$(eval $(call stamp,$(TOP_BUILD)/views.sha,$(TOP_BUILD)/8_final.odb $$(TOP_SETTINGS) $(TILE_VIEWS)/besra_tile_tt.lib flow/besra_tc/views.tcl))
+$(TOP_BUILD)/views/besra_tc.lef: $(TOP_BUILD)/views.sha
+	$(call laypnr_stage,besra_tc,views_ss,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=SS)
+	$(call laypnr_stage,besra_tc,views_tt,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=TT)
+	$(call laypnr_stage,besra_tc,views_ff,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=FF)
+$(TOP_BUILD)/views/besra_tc_ss.lib $(TOP_BUILD)/views/besra_tc_tt.lib $(TOP_BUILD)/views/besra_tc_ff.lib: $(TOP_BUILD)/views/besra_tc.lef ;
+views-besra_tc: $(TOP_BUILD)/views/besra_tc.lef
+.PHONY: views-besra_tc
