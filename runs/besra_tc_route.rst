@@ -77,3 +77,25 @@ The verdict was SIGNOFF FAIL on four checks:
 
 The whole run was on the layout just before the test-enable fix; drc, ir and
 power have not been rerun on the final layout by this run.
+
+Flat clock insertion and skew
+-----------------------------
+
+The project's own check (``make check-clock-insertion``) times every flop of
+the top and of the eight tiles flat at SS, with each tile's parasitics read
+by path.
+
+==================== ============================ ==============================
+Clock                Layout of 06:10              Final layout (commit 3a142bc)
+==================== ============================ ==============================
+clk_core insertion   438.3 ps                     434.7 ps
+clk_core skew        124.3 ps (limit 100, missed) 80.7 ps
+clk_fabric insertion 366.7 ps                     397.2 ps
+clk_fabric skew      14.2 ps                      10.0 ps
+==================== ============================ ==============================
+
+On the earlier layout the tiles' flops arrived at 314 to 349 ps and the top's
+late end at 438 ps (the scheduler's bank controls and the tile reset
+registers). The final trees, with the banks' clock pins hung on the register
+tree and ``clk_fabric`` balanced at its root, bring the spread within the
+limit.
