@@ -57,7 +57,8 @@ where it has not run yet.
        ``fill_ready`` are known and low. ``test=reset_both`` from random start
        states. The four-state check passes (``make reset-x-test``) and
        ``test=reset_both`` passes from random starts in our own runs. The
-       gate-level runs from random starts and all ones are planned.
+       sign-off command's gate-level runs pass from three random starts and
+       from all ones on both netlists of both levels.
    * - R3
      - An idle row in which the source holds all credits, and core 3 alone is
        reset. Core 3 sends its initial credits again, core 2 counts them, and
