@@ -78,3 +78,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_vectors_per_cycle"
 min = 0.95
+
+# OUTLINE
+# Fixed at RTL freeze: 283.500 x 213.570 um, aspect 1.327, from the tiles at
+# 58% starting utilization, 10.26 um channels and the centre band.
+[[goal]]
+figure = "die_area_um2"
+min = 60546.0
+max = 60548.0

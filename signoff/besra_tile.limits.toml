@@ -21,3 +21,10 @@ name = "clk_core"
 modes = ["scan_shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze: 60.588 x 70.470 um, the starting utilization of 58%.
+[[goal]]
+figure = "die_area_um2"
+min = 4269.0
+max = 4270.0
