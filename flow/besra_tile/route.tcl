@@ -7,9 +7,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # LAYERS
-# Nothing is routed above M5. Signals take M2 to M5, and the detailed router
-# may use M1 into the cells' pins. The clock keeps to M4 and M5, whose
-# resistance the tree was built for.
+# Nothing is routed above M5. Signals take M2 to M5, and the clock keeps to
+# M4 and M5, whose resistance the tree was built for. The router draws no M1:
+# its M1 wires and patches that pass through a pin widen the cell's M1 over
+# a V0, which the kit's rule V0.M1.AUX.3 forbids.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
@@ -28,7 +29,7 @@ estimate_parasitics -global_routing
 report_stage 5_groute
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -bottom_routing_layer M1 -top_routing_layer M5
+detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 check_wiring
 
 # ROUTED REPAIR
