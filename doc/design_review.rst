@@ -122,10 +122,19 @@ where it has not run yet.
      - serious
      - A tile's root gate stays open while its ``hold`` input or its registered
        ``hold`` is high. (Hold)
-     - ``test=backpressure`` with ``result_ready`` low across the end of a job
-       and of a reduction, every sum checked against the model. RTL assertion
-       that the root gate is enabled whenever ``hold`` or the registered
-       ``hold`` is high. Passed in ``test=holdsweep`` and ``test=backpressure``; the root-gate assertion is planned.
+     - ``test=backpressure`` and ``test=holdsweep``, every sum checked against
+       the model, with an assertion that each tile's root gate is enabled on
+       every ``clk_core`` edge on which the tile's ``hold`` input or registered
+       ``hold`` is high. The RTL is frozen, so the assertion is in the
+       testbench. It reads signals inside the design, so the make rules build
+       it with ``BENCH_INTERNAL_CHECKS`` and the sign-off command's runs leave
+       it out. A run of either test that checks no such edge fails. Passed in
+       both simulators with 0 failures: 1,329 edges checked in
+       ``test=holdsweep``, and 890 in Verilator and 983 in the other simulator
+       in ``test=backpressure``. On 3 and 15 of them ``hold`` alone kept the
+       gates open, which is the failing case. The bench fault
+       ``gate_closed`` (``make bench-faults``) forces tile 3's enable low while
+       the tile holds, and the assertion fails on the first such edge.
    * - C2
      - ``fill_ready`` and SLVERR follow a registered fabric copy of the core
        reset, so for one or two ``clk_fabric`` cycles after the core logic
@@ -146,8 +155,16 @@ where it has not run yet.
      - serious
      - ``ROW_CONTROL`` is a core-domain register and is kept through a fabric
        reset. (Reset of one domain alone)
-     - Row test of eight cores with a fabric reset of the last core alone
-       during a sustained stream, the rate and every sum checked. Run instead on one core: ``test=reset_fabric`` resets the fabric domain in mid-job with ``last_core`` set, and the job finishes with every sum correct. The row form is planned.
+     - Row test of eight cores, ``row_fabric_reset`` in ``make row-test``. The
+       last core's fabric reset alone is held for 32 cycles, from the cycle in
+       which the source has sent 85 of the 256 vectors. Every result beat of
+       every core is checked against the model, with the source's stalls and
+       credits. Passed: 256 vectors in 256 cycles with 0 stalls, 22 credits
+       held at the end, and ``ROW_CONTROL`` reads 1 on the last core after the
+       job. With the bench fault ``+clear_last_core``, which writes
+       ``last_core`` to 0 after the reset, the stream stops after 138 vectors
+       and the run fails. ``test=reset_fabric`` covers the same reset on one
+       core.
    * - C4
      - Core 3 leaves reset three cycles before core 2 and sends its first
        initial credits while core 2 is still in reset. Core 2 clears them, so

@@ -69,7 +69,7 @@ module besra_row_tb;
   // ROW
   // Core c passes the stream to core c+1, which returns its credits. Core 7 is the last core of the row.
   logic [CORES-1:0] rst_core_n = '0;
-  logic             rst_fabric_n = 1'b0;
+  logic [CORES-1:0] rst_fabric_n = '0;
   logic [255:0]     stream_data [0:CORES];    // entry c is core c's stream_in, entry 8 core 7's stream_out
   logic [CORES:0]   stream_valid;
   logic [CORES:0]   stream_credit;            // bit c is core c's stream_in_credit
@@ -111,7 +111,7 @@ module besra_row_tb;
       .clk_core          (clk_core),
       .clk_fabric        (clk_fabric),
       .rst_core_n        (rst_core_n[c]),
-      .rst_fabric_n      (rst_fabric_n),
+      .rst_fabric_n      (rst_fabric_n[c]),
       .stream_in_data    (stream_data[c]),
       .stream_in_valid   (stream_valid[c]),
       .stream_in_credit  (stream_credit[c]),
@@ -372,7 +372,7 @@ module besra_row_tb;
 
   task automatic reset_row(input int spread);
     rst_core_n = '0;
-    rst_fabric_n = 1'b0;
+    rst_fabric_n = '0;
     source_reset_n = 1'b0;
     for (int c = 0; c <= CORES; c++)
       release_at[c] = spread == 0 ? 0 : $urandom_range(spread, 0);
@@ -381,7 +381,7 @@ module besra_row_tb;
     repeat (MIN_RESET_CYCLES)
       @(posedge clk_core);
     #(period_ns * 0.25);
-    rst_fabric_n = 1'b1;
+    rst_fabric_n = '1;
     for (int step = 0; step <= spread; step++) begin
       for (int c = 0; c < CORES; c++)
         if (release_at[c] == step)
@@ -395,12 +395,48 @@ module besra_row_tb;
              release_at[8]);
   endtask
 
+  // FABRIC RESET OF THE LAST CORE
+  // The last core's fabric reset is held for the minimum length in mid-stream, from the cycle in which the source
+  // has sent a third of the vectors. +clear_last_core is a bench fault: it writes ROW_CONTROL to 0 once the reset
+  // ends, which is what a design that kept last_core in the fabric domain would show.
+  int fabric_reset_fall = 0;
+  int fabric_reset_rise = 0;
+  int sent_before_reset = 0;
+  bit fabric_reset_over = 1'b0;
+
+  task automatic fabric_reset_last_core();
+    while (source_next < vector_count / 3)
+      @(posedge clk_core);
+    sent_before_reset = source_next;
+    #(period_ns * 0.25);
+    rst_fabric_n[CORES - 1] = 1'b0;
+    fabric_reset_fall = core_edge;
+    repeat (MIN_RESET_CYCLES / 2)
+      @(posedge clk_core);
+    if (fill_ready[CORES - 1] !== 1'b0 || axi_awready[CORES - 1] !== 1'b0 || axi_arready[CORES - 1] !== 1'b0)
+      error($sformatf("core %0d: fill_ready, axi_awready and axi_arready are %b%b%b in its fabric reset", CORES - 1,
+                      fill_ready[CORES - 1], axi_awready[CORES - 1], axi_arready[CORES - 1]));
+    repeat (MIN_RESET_CYCLES - MIN_RESET_CYCLES / 2)
+      @(posedge clk_core);
+    #(period_ns * 0.25);
+    rst_fabric_n[CORES - 1] = 1'b1;
+    fabric_reset_rise = core_edge;
+    if (source_next >= vector_count)
+      error("bench: the stream ended before the fabric reset of the last core did");
+    if ($test$plusargs("clear_last_core"))
+      write_register(CORES - 1, ADDR_ROW_CONTROL, 32'h0);
+    fabric_reset_over = 1'b1;
+  endtask
+
   // MAIN
   initial begin : main
     int spread;
     int first;
     int cycles;
+    logic [31:0] control;
     void'($value$plusargs("test=%s", test_name));
+    if (test_name != "row" && test_name != "row_skew" && test_name != "row_fabric_reset")
+      fatal($sformatf("unknown test %s", test_name));
     spread = test_name == "row_skew" ? 8 : 0;
     load_case("tests/cases/row");
     reset_row(spread);
@@ -418,11 +454,25 @@ module besra_row_tb;
       @(posedge clk_core);
     first = core_edge;
     source_on = 1'b1;
-    while (source_next < vector_count)
+    if (test_name == "row_fabric_reset")
+      fork
+        fabric_reset_last_core();
+      join_none
+    else
+      fabric_reset_over = 1'b1;
+    while (source_next < vector_count) begin
+      if (core_edge - first > 20 * vector_count)
+        fatal($sformatf("the stream stopped after %0d of %0d vectors, with %0d stalls", source_next, vector_count,
+                        stalls));
       @(posedge clk_core);
+    end
     cycles = core_edge - first;
-    while (beats[0] < result_count || beats[CORES - 1] < result_count)
+    while (beats[0] < result_count || beats[CORES - 1] < result_count || !fabric_reset_over) begin
+      if (core_edge - first > 40 * vector_count)
+        fatal($sformatf("the job did not end: %0d and %0d of %0d result beats on cores 0 and 7", beats[0],
+                        beats[CORES - 1], result_count));
       @(posedge clk_core);
+    end
     repeat (60)
       @(posedge clk_core);
     for (int c = 0; c < CORES; c++) begin
@@ -437,6 +487,13 @@ module besra_row_tb;
       @(posedge clk_core);
     $display("row: %0d vectors sent in %0d cycles with %0d stalls; the source holds %0d credits at the end", vector_count,
              cycles, stalls, source_credits);
+    if (test_name == "row_fabric_reset") begin
+      read_register(CORES - 1, ADDR_ROW_CONTROL, control);
+      $display("row: fabric reset of core %0d from cycle %0d to %0d, after %0d of %0d vectors; ROW_CONTROL %h after the job",
+               CORES - 1, fabric_reset_fall, fabric_reset_rise, sent_before_reset, vector_count, control);
+      if (control[0] !== 1'b1)
+        error($sformatf("core %0d: last_core is %b after its fabric reset", CORES - 1, control[0]));
+    end
     if (stalls != 0)
       error($sformatf("the source waited %0d cycles for credits after the initial ones", stalls));
     if (source_credits != STREAM_DEPTH)

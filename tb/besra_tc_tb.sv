@@ -160,6 +160,9 @@ module besra_tc_tb;
              test_name, beats_checked, jobs_completed, jobs_killed_total, core_reset_count, fabric_reset_count);
     $display("test %s: %0d SLVERR answers, %0d fill offers refused during a reset, %0d vectors offered during a core reset, %0d stalled result beats",
              test_name, slverr_answers, closed_fill_cycles, dropped_vectors, stalled_beats);
+`ifdef BENCH_INTERNAL_CHECKS
+    report_root_gate_check();
+`endif
     if (errors == 0) begin
       $display("test %s: %0d clk_core cycles", test_name, core_edge);
       $display("BENCH PASS");
@@ -168,6 +171,10 @@ module besra_tc_tb;
       $display("test %s: %0d errors", test_name, errors);
       $display("BENCH FAIL");
     end
+`ifdef BENCH_INTERNAL_CHECKS
+    if (root_gate_unchecked())
+      $error("root_gate_assertion: no edge with hold high was checked in test %s", test_name);
+`endif
     $finish;
   endtask
 
@@ -188,6 +195,79 @@ module besra_tc_tb;
       @(posedge clk_core);
     fatal($sformatf("watchdog: no verdict after %0d clk_core cycles", limit));
   end
+
+`ifdef BENCH_INTERNAL_CHECKS
+  // ROOT GATE CHECK
+  // Each tile's root gate must be enabled on every clk_core edge on which the tile's hold input or its registered
+  // hold is high. The check reads signals inside the design, so it is built only where the bench runs on the RTL
+  // (BENCH_INTERNAL_CHECKS), never in the gate-level runs. It starts when the first core reset ends, because the
+  // state before that reset is random in some runs. A failure ends the run at once, as an RTL assertion does, and
+  // before the assertions that the lost edge sets off in the drain.
+  wire [7:0] tile_hold = {dut.u_tile_7.hold, dut.u_tile_6.hold, dut.u_tile_5.hold, dut.u_tile_4.hold,
+                          dut.u_tile_3.hold, dut.u_tile_2.hold, dut.u_tile_1.hold, dut.u_tile_0.hold};
+  wire [7:0] tile_hold_registered = {dut.u_tile_7.hold_registered, dut.u_tile_6.hold_registered,
+                                     dut.u_tile_5.hold_registered, dut.u_tile_4.hold_registered,
+                                     dut.u_tile_3.hold_registered, dut.u_tile_2.hold_registered,
+                                     dut.u_tile_1.hold_registered, dut.u_tile_0.hold_registered};
+  wire [7:0] root_gate_enable = {dut.u_gating.g_tile[7].u_gate.enable, dut.u_gating.g_tile[6].u_gate.enable,
+                                 dut.u_gating.g_tile[5].u_gate.enable, dut.u_gating.g_tile[4].u_gate.enable,
+                                 dut.u_gating.g_tile[3].u_gate.enable, dut.u_gating.g_tile[2].u_gate.enable,
+                                 dut.u_gating.g_tile[1].u_gate.enable, dut.u_gating.g_tile[0].u_gate.enable};
+  wire       other_activity = dut.u_gating.core_reset | dut.u_gating.vec_valid | dut.u_gating.load_valid |
+                              (dut.u_gating.vector_timer != 4'd0) | (dut.u_gating.load_timer != 2'd0);
+  bit root_gate_armed = 1'b0;
+  int root_gate_hold_edges = 0;            // edges with some tile's hold or registered hold high
+  int root_gate_hold_alone = 0;            // of those, edges on which nothing else in flight opens the gates
+  int root_gate_failures = 0;
+  int gate_closed_in_hold = -1;            // bench fault: this tile's gate is forced closed while it holds
+
+  always @(posedge clk_core) begin : root_gate_check
+    int closed;
+    if (rst_core_n === 1'b1)
+      root_gate_armed = 1'b1;
+    if (root_gate_armed && (tile_hold | tile_hold_registered) != 8'h00) begin
+      root_gate_hold_edges++;
+      if (other_activity === 1'b0)
+        root_gate_hold_alone++;
+      closed = -1;
+      for (int t = 7; t >= 0; t--)
+        if ((tile_hold[t] === 1'b1 || tile_hold_registered[t] === 1'b1) && root_gate_enable[t] !== 1'b1)
+          closed = t;
+      if (closed >= 0) begin
+        root_gate_failures++;
+        fatal($sformatf("root_gate_assertion: tile %0d root gate enable %b with hold %b and registered hold %b",
+                        closed, root_gate_enable[closed], tile_hold[closed], tile_hold_registered[closed]));
+      end
+    end
+  end
+
+  function automatic bit root_gate_unchecked();
+    return root_gate_hold_edges == 0 && (test_name == "holdsweep" || test_name == "backpressure");
+  endfunction
+
+  task automatic report_root_gate_check();
+    $display("root_gate_assertion: %0d edges with hold high checked, %0d failures; hold alone opened the gates on %0d",
+             root_gate_hold_edges, root_gate_failures, root_gate_hold_alone);
+    if (root_gate_unchecked())
+      error("root_gate_assertion: no edge with hold high was checked");
+  endtask
+
+  // BENCH FAULT
+  // +gate_closed_in_hold=T forces tile T's gate enable low during the low phase of every cycle in which the tile
+  // holds, so the gate's latch closes.
+  initial
+    void'($value$plusargs("gate_closed_in_hold=%d", gate_closed_in_hold));
+
+  for (genvar t = 0; t < 8; t++) begin : gate_fault
+    always @(negedge clk_core)
+      if (gate_closed_in_hold == t) begin
+        if (tile_hold[t] === 1'b1 || tile_hold_registered[t] === 1'b1)
+          force dut.u_gating.g_tile[t].u_gate.enable = 1'b0;
+        else
+          release dut.u_gating.g_tile[t].u_gate.enable;
+      end
+  end
+`endif
 
   // RESET WINDOWS
   // Edges are clk_core edge numbers. The core pin falls after edge core_fall (c0) and rises after core_rise (r0).
