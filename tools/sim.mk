@@ -18,7 +18,10 @@ SIM_MODELS := $(shell cat tb/models.f)
 BENCH_TESTS ?= workload formats vsweep backpressure holdsweep reset_core reset_fabric reset_both axi
 BENCH_ARGS_reset_both := +verilator+rand+reset+2
 POPPY_ARGS_reset_both := --two-state=random:$(SIM_SEED) --two-state-module besra_tc
-ROW_TESTS ?= row row_skew
+ROW_TESTS ?= row row_skew row_fabric_reset
+# The bench's checks on signals inside the design (the root gate check) are built into the RTL runs here; the sign-off
+# command builds the bench without them.
+BENCH_DEFINES ?= +define+BENCH_INTERNAL_CHECKS
 FAULTS := $(notdir $(patsubst %/,%,$(wildcard tests/faults/*/)))
 
 .PHONY: bench bench-verilator row-test reset-x-test bench-faults sim-clean FORCE
@@ -50,7 +53,7 @@ endef
 
 # POPPY
 POPPY_BENCH := poppy sim -f $(SIM_BUILD)/rtl.f -f tb/models.f -f tb/besra_tc_tb.f --top besra_tc_tb --threads 1 --build-threads 1 \
-               --timescale 1ns/1ps --seed $(SIM_SEED)
+               --timescale 1ns/1ps --seed $(SIM_SEED) $(BENCH_DEFINES)
 
 $(SIM_BUILD)/poppy/%.status: $(SIM_BUILD)/rtl.f FORCE
 	@mkdir -p $(dir $@)
@@ -69,7 +72,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-
 
 $(SIM_BUILD)/verilator/Vbesra_tc_tb: $(SIM_RTL) $(SIM_MODELS) tb/besra_tc_tb.sv $(SIM_BUILD)/rtl.f
 	@mkdir -p $(dir $@)
-	verilator $(VERILATOR_FLAGS) --top-module besra_tc_tb -Mdir $(dir $@) -f $(SIM_BUILD)/rtl.f -f tb/models.f \
+	verilator $(VERILATOR_FLAGS) $(BENCH_DEFINES) --top-module besra_tc_tb -Mdir $(dir $@) -f $(SIM_BUILD)/rtl.f -f tb/models.f \
 	    -f tb/besra_tc_tb.f > $(SIM_BUILD)/verilator/build.log 2>&1 || (grep '%Error' $(SIM_BUILD)/verilator/build.log; exit 1)
 
 $(SIM_BUILD)/verilator/%.status: $(SIM_BUILD)/verilator/Vbesra_tc_tb FORCE
