@@ -14,3 +14,4 @@ include mk/model.mk
 -include mk/checks.mk
 include mk/ci.mk
 include mk/handoff.mk
+include mk/pictures.mk
