@@ -32,11 +32,27 @@ estimate_parasitics -placement
 balance_clock_root clk_fabric clk_core $clock_delay_buffer
 read_sdc $sdc
 estimate_parasitics -placement
+
+# SCAN CHAINS ALONG THE TREE
+# Stitched at placement by place alone, 7,904 of the top's 10,855 shift paths
+# ran between flops of different clock gates, and took 60% of its hold buffers.
+set by_clock [dict create]
+for {set chain $first_top_chain} {$chain < $first_top_chain + $top_chains} {incr chain} {
+    set name "scan_in\[$chain\]"
+    dict lappend by_clock [clock_source [lindex [chain_flops $name] 0]] $name
+}
+dict for {clock scan_ins} $by_clock {
+    restitch_chains_by_tree $scan_ins FF $scan_order_step
+}
+estimate_parasitics -placement
+repair_design -max_wire_length 50
 report_clock_trees 5_cts
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -13,12 +13,14 @@ global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt -
 # sign-off judges the slews of the clock gates' test enables all the same.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_delay_cells]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-split_slow_wires $split_buffer
+split_slow_wires $split_buffer $pass_layers
 estimate_parasitics -global_routing
-split_slow_wires $split_buffer
+split_slow_wires $split_buffer $pass_layers
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_route.congestion.rpt

@@ -193,7 +193,8 @@ for {set chain $first_top_chain} {$chain < $first_top_chain + $top_chains} {incr
 # crossing to the east pin's buffer, which moves to its pin, on M6 and M7
 # with one repeater halfway.
 # More repeaters on these layers only slow it, so repair leaves these nets as
-# they are.
+# they are; only a wire that the router detours past the slew limit is split
+# again, on the same layers, after global routing.
 set pass_drivers [stream_pass_drivers]
 foreach inst $pass_drivers {
     set register [stream_pass_register $inst]

@@ -1,6 +1,7 @@
 set level_dir [file dirname [file normalize [info script]]]
 source $level_dir/../lib/kit.tcl
 source $level_dir/../lib/scan.tcl
+source $level_dir/../lib/scan_tree.tcl
 source $level_dir/../lib/report.tcl
 source $level_dir/../lib/pins.tcl
 source $level_dir/../lib/stream.tcl
@@ -71,6 +72,13 @@ set setup_margin 10                    ;# ps
 set hold_margin 5                      ;# ps, at SS and FF
 set split_buffer BUFx4_ASAP7_75t_L      ;# on routed wires whose slew is over the limit
 set hold_buffer_percent 40             ;# the shift paths between gated branches take most
+# Chains are stitched again after the tree is built, latest flops first in
+# steps of this many ps, and the nearest next within a step.
+set scan_order_step 10                 ;# ps, at FF
+# Hold repair alone may take the kit's delay cells, which the flow otherwise
+# bars with the other small cells. One HB4xp67 gives about 30 ps at FF, as
+# much as three BUFx2, in the area of a BUFx4.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTE AND FILL
 set route_time_limit 3000              ;# s

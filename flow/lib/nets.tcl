@@ -22,7 +22,7 @@ proc remove_unloaded_net {net} {
 # Each input pin whose slew is over its limit on the routed estimate gets a
 # buffer halfway along the wire from its driver, which cuts the wire's delay
 # to about a quarter.
-proc split_slow_wires {buffer} {
+proc split_slow_wires {buffer {kept_layers ""}} {
     with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
     set block [ord::get_db_block]
     set split 0
@@ -32,14 +32,33 @@ proc split_slow_wires {buffer} {
         if {$inst eq "NULL"} continue
         set term [$inst findITerm $pin_name]
         if {$term eq "NULL" || ![$term isInputSignal]} continue
-        set driver [net_driver [$term getNet]]
+        set net [$term getNet]
+        set driver [net_driver $net]
         if {$driver eq ""} continue
         lassign [$driver getLocation] x0 y0
         lassign [$inst getLocation] x1 y1
         set units [$block getDbUnitsPerMicron]
-        insert_buffer -load_pins [get_pins $inst_name/$pin_name] -buffer_cell $buffer \
+        # A net that repair may not touch (the stream pass bus) is split all
+        # the same, and both halves keep the mark and the layers given.
+        set kept [$net isDoNotTouch]
+        if {$kept} {
+            $net setDoNotTouch 0
+        }
+        set new [insert_buffer -load_pins [get_pins $inst_name/$pin_name] -buffer_cell $buffer \
             -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
-            -buffer_name slew_split -net_name slew_split
+            -buffer_name slew_split -net_name slew_split]
+        if {$kept} {
+            set halves {}
+            foreach side {A Y} {
+                set half [[[$block findInst [get_full_name $new]] findITerm $side] getNet]
+                $half setDoNotTouch 1
+                lappend halves [$half getName]
+                if {$kept_layers ne ""} {
+                    set_net_routing -layers $kept_layers [get_nets [$half getName]]
+                }
+            }
+            puts "slew: split the kept net [join $halves { and }] at $inst_name/$pin_name"
+        }
         incr split
     }
     puts "slew: $split wires split halfway"
