@@ -3,7 +3,7 @@
 # database of the stage before, with the same stamps as the earlier stages.
 TOP_BUILD := $(BUILD)/besra_tc
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
-TOP_LAYOUT_LIB := flow/lib/stream.tcl flow/lib/corners.tcl flow/lib/clock.tcl flow/lib/rows.tcl flow/lib/nets.tcl
+TOP_LAYOUT_LIB := flow/lib/scan_tree.tcl flow/lib/stream.tcl flow/lib/corners.tcl flow/lib/clock.tcl flow/lib/rows.tcl flow/lib/nets.tcl
 TOP_SETTINGS = $(besra_tc_SETTINGS) $(TOP_LAYOUT_LIB) $(TILE_VIEWS)/besra_tile_ff.lib
 TILE_GDS := $(BUILD)/besra_tile/6_final.gds
 
@@ -31,12 +31,15 @@ signoff-besra_tc: $(TOP_BUILD)/8_final.odb
 .PHONY: signoff-besra_tc
 
 # VIEWS OF THE TOP
-# LEF, and Liberty at SS, TT and FF, each in a session of its own.
-$(eval $(call stamp,$(TOP_BUILD)/views.sha,$(TOP_BUILD)/8_final.odb $$(TOP_SETTINGS) $(TILE_VIEWS)/besra_tile_tt.lib flow/besra_tc/views.tcl))
+# LEF, and Liberty at SS, TT and FF, each in a session of its own, timed on the
+# parasitics that the whole sign-off run extracted at that corner; so the views
+# follow signoff-besra_tc.
+TOP_SIGNOFF_SPEF := $(BUILD)/signoff/besra_tc/parasitics
+$(eval $(call stamp,$(TOP_BUILD)/views.sha,$(TOP_BUILD)/8_final.odb $$(TOP_SETTINGS) $(TILE_VIEWS)/besra_tile_tt.lib flow/besra_tc/views.tcl $(TOP_SIGNOFF_SPEF)/SS.spef $(TOP_SIGNOFF_SPEF)/TT.spef $(TOP_SIGNOFF_SPEF)/FF.spef))
 $(TOP_BUILD)/views/besra_tc.lef: $(TOP_BUILD)/views.sha
-	$(call laypnr_stage,besra_tc,views_ss,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=SS)
-	$(call laypnr_stage,besra_tc,views_tt,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=TT)
-	$(call laypnr_stage,besra_tc,views_ff,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=FF)
+	$(call laypnr_stage,besra_tc,views_ss,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=SS FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/SS.spef)
+	$(call laypnr_stage,besra_tc,views_tt,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=TT FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/TT.spef)
+	$(call laypnr_stage,besra_tc,views_ff,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=FF FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/FF.spef)
 $(TOP_BUILD)/views/besra_tc_ss.lib $(TOP_BUILD)/views/besra_tc_tt.lib $(TOP_BUILD)/views/besra_tc_ff.lib: $(TOP_BUILD)/views/besra_tc.lef ;
 views-besra_tc: $(TOP_BUILD)/views/besra_tc.lef
 .PHONY: views-besra_tc
