@@ -29,9 +29,16 @@ define check_log
 endef
 
 # FLAT TIMING
+# Besides the aligned clocks, the macro is timed with the clk_fabric pin
+# arriving before and after clk_core by the amounts that the integration notes
+# allow (ps).
+CHECK_CLOCK_EARLY ?= 15
+CHECK_CLOCK_LATE ?= 20
+
 check-flat-timing:
 	$(call check_log,flat_timing,FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) FLAT_BUILD=$(CHECKS_BUILD)/flat_timing \
-	    FLAT_JOBS=$(CHECK_THREADS) sta -no_splash -exit scripts/flat_timing.tcl)
+	    FLAT_JOBS=$(CHECK_THREADS) FLAT_CLOCK_OFFSETS="0 -$(CHECK_CLOCK_EARLY) $(CHECK_CLOCK_LATE)" \
+	    sta -no_splash -exit scripts/flat_timing.tcl)
 
 check-clock-insertion:
 	$(call check_log,clock_insertion,FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) \
@@ -56,9 +63,13 @@ check-ir-drop:
 	$(call check_log,ir_drop,$(PYTHON) scripts/ir_drop.py --tile $(CHECK_TILE)/report.json --top $(CHECK_TOP)/report.json)
 
 # VIEWS
+# Each level's Liberty views against its own routed layout, the top with the
+# tile views of the same corner.
+CHECK_TOP_VIEWS ?= build/besra_tc/views
+
 check-liberty-ports:
-	$(call check_log,liberty_ports,$(PYTHON) scripts/liberty_ports.py --tile $(CHECK_TILE) --views $(CHECK_VIEWS) \
-	    --build $(CHECKS_BUILD)/liberty_ports --jobs $(CHECK_THREADS))
+	$(call check_log,liberty_ports,$(PYTHON) scripts/liberty_ports.py --tile $(CHECK_TILE) --tile-views $(CHECK_VIEWS) \
+	    --top $(CHECK_TOP) --top-views $(CHECK_TOP_VIEWS) --build $(CHECKS_BUILD)/liberty_ports --jobs $(CHECK_THREADS))
 
 # SCAN
 check-scan-shift:

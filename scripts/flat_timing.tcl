@@ -5,14 +5,36 @@ set build $::env(FLAT_BUILD)
 file mkdir $build
 
 # ONE MODE AT ONE CORNER
-# A session of its own for each, named by FLAT_RUN (mode:corner). It writes
-# one line of figures in ps: setup WNS and TNS, hold WNS and TNS, nets without
-# parasitics and register clock pins that no clock reaches.
+# A session of its own for each, named by FLAT_RUN (mode:corner:offset). It
+# writes one line of figures in ps: setup WNS and TNS, hold WNS and TNS, nets
+# without parasitics, register clock pins that no clock reaches, and the worst
+# setup and hold slack from clk_core to clk_fabric and from clk_fabric to
+# clk_core ("none" where no path joins them).
+proc pair_slack {from to side} {
+    set worst none
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 if {[info exists ::env(FLAT_RUN)]} {
-    lassign [split $::env(FLAT_RUN) :] mode corner
+    lassign [split $::env(FLAT_RUN) :] mode corner offset
     set started [clock seconds]
     flat_design $corner
     flat_constraints $mode $corner
+
+    # CLOCK OFFSET
+    # The clk_fabric pin arrives offset ps after clk_core (before it where
+    # negative). Source latency moves every clk_fabric edge, so the fill and
+    # AXI4-Lite port budgets move with their clock.
+    if {$offset != 0} {
+        set_clock_latency -source $offset [get_clocks clk_fabric]
+    }
+
     set unannotated [flat_unannotated]
     set clocked {}
     foreach clock [all_clocks] {
@@ -28,20 +50,44 @@ if {[info exists ::env(FLAT_RUN)]} {
     }
     set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
         $unannotated $unclocked]
-    puts "figures $mode $corner $figures"
+    foreach {from to} {clk_core clk_fabric clk_fabric clk_core} {
+        lappend figures [pair_slack $from $to max] [pair_slack $from $to min]
+    }
+    puts "figures $mode $corner $offset $figures"
     report_checks -path_delay max -group_path_count 5 -format end -digits 1
     report_checks -path_delay min -group_path_count 5 -format end -digits 1
     report_checks -path_delay max -digits 1
     report_checks -path_delay min -digits 1
-    set out [open $build/$mode.$corner.txt w]
+
+    # BETWEEN THE CLOCKS
+    foreach {from to} {clk_core clk_fabric clk_fabric clk_core} {
+        puts "paths from $from to $to"
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max -digits 1
+    }
+
+    set out [open $build/[string map {: .} $::env(FLAT_RUN)].txt w]
     puts $out "$figures [expr {[clock seconds] - $started}]"
     close $out
     exit 0
 }
 
 # ALL RUNS
-# At most FLAT_JOBS sessions at a time, one thread each.
-set runs {func:SS func:FF scan_shift:SS scan_shift:FF}
+# Every mode and corner at each clock offset in FLAT_CLOCK_OFFSETS (ps,
+# clk_fabric against clk_core), at most FLAT_JOBS sessions at a time, one
+# thread each.
+set offsets [expr {[info exists ::env(FLAT_CLOCK_OFFSETS)] ? $::env(FLAT_CLOCK_OFFSETS) : 0}]
+foreach offset $offsets {
+    if {![string is integer -strict $offset]} {
+        puts "$check_name: FAIL clock offset '$offset' is not a whole number of ps"
+        exit 1
+    }
+}
+set runs {}
+foreach offset $offsets {
+    foreach run {func:SS func:FF scan_shift:SS scan_shift:FF} {
+        lappend runs $run:[scan $offset %d]
+    }
+}
 set jobs [expr {[info exists ::env(FLAT_JOBS)] ? $::env(FLAT_JOBS) : 3}]
 set started [clock seconds]
 foreach run $runs {
@@ -76,29 +122,50 @@ while {[llength $waiting]} {
     }
 }
 
+# RESULTS
+proc slack_text {slack} {
+    expr {$slack eq "none" ? "none" : [format %.1f $slack]}
+}
+
+proc parsed {line} {
+    if {[llength $line] != 11} {
+        return 0
+    }
+    foreach value [lrange $line 0 5] {
+        if {![string is double -strict $value]} { return 0 }
+    }
+    foreach value [lrange $line 6 9] {
+        if {$value ne "none" && ![string is double -strict $value]} { return 0 }
+    }
+    return 1
+}
+
 set failures 0
 set worst_setup ""
 set worst_hold ""
-puts [format "%-11s %-6s %10s %12s %10s %12s %12s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unannotated unclocked]
+set results {}
+puts [format "%-11s %-6s %6s %10s %12s %10s %12s %12s %10s" mode corner offset "setup WNS" "setup TNS" "hold WNS" \
+    "hold TNS" unannotated unclocked]
 foreach run $runs {
-    lassign [split $run :] mode corner
-    set file $build/$mode.$corner.txt
+    lassign [split $run :] mode corner offset
+    set file $build/[string map {: .} $run].txt
     if {![file readable $file]} {
-        puts [format "%-11s %-6s no result" $mode $corner]
+        puts [format "%-11s %-6s %6s no result" $mode $corner $offset]
         incr failures
         continue
     }
     set in [open $file]
     set line [gets $in]
     close $in
-    if {[llength $line] != 7 || ![string is double -strict [lindex $line 0]]} {
-        puts [format "%-11s %-6s unparsed result: %s" $mode $corner $line]
+    if {![parsed $line]} {
+        puts [format "%-11s %-6s %6s unparsed result: %s" $mode $corner $offset $line]
         incr failures
         continue
     }
-    lassign $line setup setup_tns hold hold_tns unannotated unclocked seconds
-    puts [format "%-11s %-6s %10.1f %12.1f %10.1f %12.1f %12d %10d   (%d s)" $mode $corner $setup $setup_tns $hold $hold_tns \
-        $unannotated $unclocked $seconds]
+    lassign $line setup setup_tns hold hold_tns unannotated unclocked
+    dict set results $run [lrange $line 6 9]
+    puts [format "%-11s %-6s %6d %10.1f %12.1f %10.1f %12.1f %12d %10d   (%d s)" $mode $corner $offset $setup $setup_tns \
+        $hold $hold_tns $unannotated $unclocked [lindex $line 10]]
     if {$setup < 0 || $hold < 0 || $unannotated > 0 || $unclocked > 0} {
         incr failures
     }
@@ -106,10 +173,40 @@ foreach run $runs {
     if {$worst_hold eq "" || $hold < $worst_hold} { set worst_hold $hold }
 }
 if {$worst_setup eq ""} {
-    puts "flat_timing: FAIL no run gave a result"
+    puts "$check_name: FAIL no run gave a result"
     exit 1
 }
+
+# BETWEEN THE CLOCKS
+# A later clk_fabric gives setup slack to the paths from clk_core into it and
+# takes their hold slack, and does the reverse to the paths from it into
+# clk_core. So the runs at zero offset bound how late clk_fabric may arrive by
+# the hold slack into it and the setup slack out of it, and how early by the
+# other two.
+puts ""
+puts [format "%-26s %-21s %-21s" "" "clk_core to clk_fabric" "clk_fabric to clk_core"]
+puts [format "%-11s %-6s %6s %10s %10s %10s %10s" mode corner offset "setup" "hold" "setup" "hold"]
+set late ""
+set early ""
+dict for {run pair} $results {
+    lassign [split $run :] mode corner offset
+    puts [format "%-11s %-6s %6d %10s %10s %10s %10s" $mode $corner $offset {*}[lmap slack $pair { slack_text $slack }]]
+    if {$offset != 0} continue
+    lassign $pair into_setup into_hold out_setup out_hold
+    foreach slack [list $into_hold $out_setup] {
+        if {$slack ne "none" && ($late eq "" || $slack < $late)} { set late $slack }
+    }
+    foreach slack [list $into_setup $out_hold] {
+        if {$slack ne "none" && ($early eq "" || $slack < $early)} { set early $slack }
+    }
+}
+if {$late ne "" && $early ne ""} {
+    puts [format "slack between the clocks at zero offset: clk_fabric may arrive up to %.1f ps after clk_core and up to %.1f ps before it" \
+        $late $early]
+}
+
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
-puts [format "flat_timing: %s setup WNS %.1f ps, hold WNS %.1f ps over %d runs, %d failed (%d s)" $verdict $worst_setup \
-    $worst_hold [llength $runs] $failures [expr {[clock seconds] - $started}]]
+puts [format "%s: %s setup WNS %.1f ps, hold WNS %.1f ps over %d runs at clock offsets %s ps, %d failed (%d s)" \
+    $check_name $verdict $worst_setup $worst_hold [llength $runs] [join $offsets ", "] $failures \
+    [expr {[clock seconds] - $started}]]
 exit [expr {$failures ? 1 : 0}]

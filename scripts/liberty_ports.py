@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import subprocess
 import sys
@@ -8,33 +9,46 @@ from cell_models import parse_groups, read_text
 
 CORNERS = ("SS", "TT", "FF")
 TOLERANCE_PS = 10.0
-OUTPUT_LOAD_FF = 10.0           # the tile's constraints load every output with 10 fF
-CLOCK = "clk_core"
+COMPARED_ARCS = ("setup_rising", "hold_rising", "rising_edge")
+CLOCK_ARCS = ("min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path")
 
 
 # VIEW TABLES
 def numbers(text):
-    return [float(value) for value in text.replace('"', "").replace("\\", "").replace(",", " ").split()]
+    values = [float(value) for value in text.replace('"', "").replace("\\", "").replace(",", " ").split()]
+    if not values or not all(math.isfinite(value) for value in values):
+        raise ValueError(f"table values {text[:60]!r} are empty or not finite")
+    return values
 
 
 def table_value(group, templates, point):
     """The table interpolated (or extrapolated) at point, {variable: value}."""
+    if group["name"] not in templates and group["name"] != "scalar":
+        raise ValueError(f"table of unknown template {group['name']}")
     template = templates.get(group["name"], {})
-    variables = [template.get("variable_1"), template.get("variable_2")]
+    variables = [template.get("variable_1"), template.get("variable_2"), template.get("variable_3")]
+    if variables[2] is not None:
+        raise ValueError(f"template {group['name']} has three variables")
     indices = []
-    for number, variable in enumerate(variables, start=1):
+    for number, variable in enumerate(variables[:2], start=1):
         if variable is None:
             continue
+        if variable not in point:
+            raise ValueError(f"template {group['name']} is indexed by {variable}, which the check does not set")
         index = group["attrs"].get(f"index_{number}") or template.get(f"index_{number}")
         if index is None:
             raise ValueError(f"table of template {group['name']} has no index_{number}")
         indices.append((variable, numbers(index)))
+    if "values" not in group["attrs"]:
+        raise ValueError(f"table of template {group['name']} has no values")
     values = numbers(group["attrs"]["values"])
     if not indices:
         if len(values) != 1:
             raise ValueError(f"scalar table with {len(values)} values")
         return values[0]
     if len(indices) == 1:
+        if len(values) != len(indices[0][1]):
+            raise ValueError(f"table of {len(values)} values for an index of {len(indices[0][1])}")
         return interpolate(indices[0][1], values, point[indices[0][0]])
     (first, first_index), (second, second_index) = indices
     if len(values) != len(first_index) * len(second_index):
@@ -53,7 +67,13 @@ def interpolate(index, values, at):
             return values[i] + (values[i + 1] - values[i]) * (at - low) / (high - low)
 
 
-def view_figures(path):
+def view_figures(path, loads):
+    """The figures {(kind, port, edge): ps}, each arc's clock, the pins and the faults of one view.
+
+    Every arc is read at an ideal clock and data edge, the way the view is
+    written, and an output's arc at its load in the layout's constraints plus
+    the view's own pin capacitance, as a timer adds them.
+    """
     library = parse_groups(read_text(path))["groups"][0]
     templates = {group["name"]: group["attrs"] for group in library["groups"] if group["kind"] == "lu_table_template"}
     cells = [group for group in library["groups"] if group["kind"] == "cell"]
@@ -65,134 +85,250 @@ def view_figures(path):
             pins.append(group)
         elif group["kind"] == "bus":
             pins += [pin for pin in group["groups"] if pin["kind"] == "pin"]
-    constraint_point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
-    delay_point = {"related_pin_transition": 0.0, "input_net_transition": 0.0,
-                   "total_output_net_capacitance": OUTPUT_LOAD_FF}
     figures = {}
+    clocks = {}
+    directions = {}
+    faults = []
     for pin in pins:
+        name = pin["name"]
+        if name in directions:
+            faults.append(f"pin {name} stands twice in the view")
+        directions[name] = pin["attrs"].get("direction", "")
         for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
-            if timing["attrs"].get("related_pin") != CLOCK:
+            kind = timing["attrs"].get("timing_type", "combinational")
+            clock = timing["attrs"].get("related_pin", "")
+            if kind in CLOCK_ARCS:
                 continue
-            kind = timing["attrs"].get("timing_type")
+            if kind not in COMPARED_ARCS:
+                faults.append(f"arc {kind} of {name} from {clock or 'no pin'} is not one the check compares")
+                continue
             tables = {group["kind"]: group for group in timing["groups"]}
-            if kind in ("setup_rising", "hold_rising"):
-                for edge, table in (("rise", "rise_constraint"), ("fall", "fall_constraint")):
-                    if table in tables:
-                        key = ("setup" if kind == "setup_rising" else "hold", pin["name"], edge)
-                        figures[key] = table_value(tables[table], templates, constraint_point)
-            elif kind == "rising_edge":
-                # A timer adds the model's own pin capacitance to the load on
-                # the net, so the arc is read at their sum.
-                delay_point["total_output_net_capacitance"] = OUTPUT_LOAD_FF + float(pin["attrs"].get("capacitance", 0.0))
-                # The model gives an early and a late arc; a timer takes the
-                # least of them for hold and the greatest for setup.
-                for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
-                    if table in tables:
-                        value = table_value(tables[table], templates, delay_point)
-                        late = ("late", pin["name"], edge)
-                        early = ("early", pin["name"], edge)
-                        figures[late] = max(figures.get(late, value), value)
-                        figures[early] = min(figures.get(early, value), value)
+            try:
+                if kind in ("setup_rising", "hold_rising"):
+                    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+                    sides = [("setup" if kind == "setup_rising" else "hold", edge, table)
+                             for edge, table in (("rise", "rise_constraint"), ("fall", "fall_constraint"))]
+                else:
+                    if name not in loads:
+                        faults.append(f"output {name} has an arc in the view but no load in the layout")
+                        continue
+                    point = {"related_pin_transition": 0.0, "input_net_transition": 0.0,
+                             "total_output_net_capacitance": loads[name] + float(pin["attrs"].get("capacitance", 0.0))}
+                    sides = [(side, edge, table) for side in ("late", "early")
+                             for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall"))]
+                for side, edge, table in sides:
+                    if table not in tables:
+                        continue
+                    value = table_value(tables[table], templates, point)
+                    key = (side, name, edge)
+                    if clocks.setdefault(key, clock) != clock:
+                        faults.append(f"{side} of {name} ({edge}) has arcs to {clocks[key]} and {clock}")
+                    # The view gives an early and a late clock-to-output arc;
+                    # a timer takes the greatest for setup and the least for
+                    # hold.
+                    if side == "late":
+                        figures[key] = max(figures.get(key, value), value)
+                    elif side == "early":
+                        figures[key] = min(figures.get(key, value), value)
+                    elif key in figures:
+                        faults.append(f"{side} of {name} ({edge}) stands twice in the view")
+                    else:
+                        figures[key] = value
+            except (ValueError, KeyError) as error:
+                faults.append(f"{kind} arc of {name}: {error}")
     if not figures:
         raise ValueError(f"{path} has no port timing")
-    return figures
+    return figures, clocks, directions, faults
 
 
 def layout_figures(path):
-    """The figures, and the ports that the mode holds constant."""
+    """The figures, the ports by direction, the outputs' loads, the ports by kind (constant, unused or clock),
+    and the slack of each input edge that only a set_max_delay bound times."""
     figures = {}
-    constant = set()
+    ports = {}
+    loads = {}
+    special = {}
+    bounds = {}
     with open(path) as handle:
         for line in handle:
             kind, port, edge, value = line.rstrip("\n").split("\t")
-            if kind == "constant":
-                constant.add(port)
-            else:
+            if kind == "port":
+                ports[port] = edge
+            elif kind in ("constant", "unused", "clock"):
+                special[port] = kind
+            elif kind == "load":
+                loads[port] = float(value)
+            elif kind == "bound":
+                bounds[(port, edge)] = float(value)
+            elif kind in ("setup", "hold", "late", "early"):
                 figures[(kind, port, edge)] = float(value)
-    if not figures:
+            else:
+                raise ValueError(f"{path}: unknown line {line.strip()!r}")
+    if not figures or not ports:
         raise ValueError(f"{path} is empty")
-    return figures, constant
+    return figures, ports, loads, special, bounds
+
+
+# LAYOUT SESSIONS
+def run_sessions(sessions, jobs):
+    """Runs {name: (environment, log)} with at most jobs sta sessions at a time."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_ports.tcl")
+    running = {}
+    waiting = list(sessions)
+    while waiting or running:
+        while waiting and len(running) < jobs:
+            name = waiting.pop(0)
+            environment, log_path = sessions[name]
+            if os.path.exists(environment["PORTS_OUT"]):
+                os.remove(environment["PORTS_OUT"])
+            log = open(log_path, "w")
+            running[name] = (subprocess.Popen(["sta", "-no_splash", "-threads", "1", "-exit", script],
+                                              stdout=log, stderr=subprocess.STDOUT, env=environment), log)
+        for name, (process, log) in list(running.items()):
+            if process.poll() is not None:
+                log.close()
+                del running[name]
+        time.sleep(1)
+
+
+# COMPARISON
+def compare(level, corner, view_path, layout_path, log_path):
+    """The faults, misses (difference, text), summary lines and the worst (difference, key) of one view."""
+    faults = []
+    misses = []
+    lines = []
+    label = f"{level} {corner}"
+    try:
+        layout, ports, loads, special, bounds = layout_figures(layout_path)
+        view, clocks, directions, view_faults = view_figures(view_path, loads)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        return [f"{label}: {error} (see {log_path})"], [], [], None
+    faults += [f"{label}: {fault}" for fault in view_faults]
+
+    # PORTS
+    for port in sorted(set(ports) | set(directions)):
+        if port not in directions:
+            faults.append(f"{label}: port {port} of the layout is not a pin of the view")
+        elif port not in ports:
+            faults.append(f"{label}: pin {port} of the view is not a port of the layout")
+        elif directions[port] != ports[port]:
+            faults.append(f"{label}: {port} is an {ports[port]} in the layout and an {directions[port]} in the view")
+
+    # ARCS
+    worst = (0.0, None)
+    worst_by_kind = {}
+    compared = 0
+    for key in sorted(set(view) | set(layout)):
+        if special.get(key[1]) in ("constant", "clock"):
+            continue
+        if key[0] == "setup" and (key[1], key[2]) in bounds:
+            faults.append(f"{label}: setup of {key[1]} ({key[2]}) stands in the view, but the layout times it only "
+                          f"by a set_max_delay bound, which an arc from the clock pin misstates")
+            continue
+        if key not in view:
+            faults.append(f"{label}: {key[0]} of {key[1]} ({key[2]}) is timed in the layout but not in the view")
+            continue
+        if key not in layout:
+            faults.append(f"{label}: {key[0]} of {key[1]} ({key[2]}) is in the view but has no path in the layout")
+            continue
+        compared += 1
+        difference = view[key] - layout[key]
+        if abs(difference) > abs(worst[0]) or worst[1] is None:
+            worst = (difference, key)
+        kind_worst = worst_by_kind.get(key[0])
+        if kind_worst is None or abs(difference) > abs(kind_worst[0]):
+            worst_by_kind[key[0]] = (difference, key)
+        if abs(difference) > TOLERANCE_PS:
+            misses.append((abs(difference), f"{label}: {key[0]} of {key[1]} ({key[2]}, {clocks[key]}) is "
+                                            f"{view[key]:.1f} ps in the view and {layout[key]:.1f} in the layout"))
+    untimed = sorted(port for port in set(ports) & set(directions)
+                     if port not in special and not any(key[1] == port for key in set(view) | set(layout))
+                     and not any(bound[0] == port for bound in bounds))
+    if worst[1] is None:
+        faults.append(f"{label}: no arc compared")
+        return faults, misses, lines, None
+    lines.append(f"{label}: {len(view)} figures in the view, {len(layout)} from the layout, {compared} compared, "
+                 f"largest difference {worst[0]:+.1f} ps ({worst[1][0]} {worst[1][1]} {worst[1][2]})")
+    for kind in ("setup", "hold", "late", "early"):
+        if kind in worst_by_kind:
+            difference, key = worst_by_kind[kind]
+            lines.append(f"    {kind:6} largest difference {difference:+7.1f} ps at {key[1]} ({key[2]}, {clocks[key]})")
+    for kind, text in (("constant", "held constant by the mode"), ("unused", "unused inputs, with no arc in either"),
+                       ("clock", "clock pins")):
+        names = sorted(port for port, found in special.items() if found == kind)
+        if names:
+            lines.append(f"    not compared, {text}: {' '.join(names)}")
+    if bounds:
+        slacks = {}
+        for (port, edge), slack in sorted(bounds.items()):
+            slacks.setdefault(port, []).append(f"{edge} {slack:.1f}")
+        lines.append("    not compared, no arc in the view and timed in the layout by a set_max_delay bound alone "
+                     "(slack ps): " + ", ".join(f"{port} ({' '.join(found)})" for port, found in slacks.items()))
+    if untimed:
+        lines.append(f"    no arc in the view and no path in the layout: {' '.join(untimed)}")
+    return faults, misses, lines, worst
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="the tile's sign-off output, with layout and parasitics")
-    parser.add_argument("--views", required=True, help="folder of besra_tile_ss.lib, _tt.lib and _ff.lib")
+    parser.add_argument("--tile-views", required=True, help="folder of besra_tile_ss.lib, _tt.lib and _ff.lib")
+    parser.add_argument("--top", required=True, help="the top's sign-off output, with layout and parasitics")
+    parser.add_argument("--top-views", required=True, help="folder of besra_tc_ss.lib, _tt.lib and _ff.lib")
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.build, exist_ok=True)
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_ports.tcl")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-    # ROUTED TILE AT EACH CORNER
+    # ROUTED LAYOUTS AT EACH CORNER
+    # One session for each level and corner, so that no corner takes
+    # another's delays.
+    levels = {"besra_tile": (args.tile, args.tile_views), "besra_tc": (args.top, args.top_views)}
     sessions = {}
-    waiting = list(CORNERS)
-    while waiting or sessions:
-        while waiting and len(sessions) < args.jobs:
-            corner = waiting.pop(0)
-            environment = dict(os.environ, PORTS_CORNER=corner, FLAT_TILE=args.tile, FLAT_BUILD=args.build,
-                               PORTS_OUT=os.path.join(args.build, f"{corner}.tsv"))
-            if os.path.exists(environment["PORTS_OUT"]):
-                os.remove(environment["PORTS_OUT"])
-            log = open(os.path.join(args.build, f"{corner}.log"), "w")
-            sessions[corner] = (subprocess.Popen(["sta", "-no_splash", "-threads", "1", "-exit", script],
-                                                 stdout=log, stderr=subprocess.STDOUT, env=environment), log)
-        for corner, (process, log) in list(sessions.items()):
-            if process.poll() is not None:
-                log.close()
-                del sessions[corner]
-        time.sleep(1)
+    for level, (signoff, _) in levels.items():
+        for corner in CORNERS:
+            name = f"{level}_{corner}"
+            environment = dict(os.environ, PORTS_LEVEL=level, PORTS_CORNER=corner, FLAT_BUILD=args.build,
+                               PORTS_NETLIST=os.path.join(signoff, "layout", "final.v"),
+                               PORTS_SPEF=os.path.join(signoff, "parasitics", f"{corner}.spef"),
+                               PORTS_SDC=os.path.join(root, "flow", level, "func.sdc"),
+                               PORTS_TILE_VIEWS=args.tile_views,
+                               PORTS_OUT=os.path.join(args.build, f"{name}.tsv"))
+            sessions[name] = (environment, os.path.join(args.build, f"{name}.log"))
+    run_sessions(sessions, args.jobs)
 
     # COMPARISON
     faults = []
     misses = []
     worst = (0.0, None)
-    summary = []
-    for corner in CORNERS:
-        try:
-            view = view_figures(os.path.join(args.views, f"besra_tile_{corner.lower()}.lib"))
-            layout, constant = layout_figures(os.path.join(args.build, f"{corner}.tsv"))
-        except (OSError, ValueError, KeyError, IndexError) as error:
-            faults.append(f"{corner}: {error} (see {args.build}/{corner}.log)")
-            continue
-        corner_worst = (0.0, None)
-        worst_by_kind = {}
-        for key in sorted(set(view) | set(layout)):
-            if key[1] in constant:
-                continue
-            if key not in view:
-                faults.append(f"{corner}: {key[0]} of {key[1]} ({key[2]}) is timed in the layout but not in the view")
-                continue
-            if key not in layout:
-                faults.append(f"{corner}: {key[0]} of {key[1]} ({key[2]}) is in the view but has no path in the layout")
-                continue
-            difference = view[key] - layout[key]
-            if abs(difference) > abs(corner_worst[0]):
-                corner_worst = (difference, key)
-            kind_worst = worst_by_kind.setdefault(key[0], (0.0, None))
-            if abs(difference) > abs(kind_worst[0]):
-                worst_by_kind[key[0]] = (difference, key)
-            if abs(difference) > TOLERANCE_PS:
-                misses.append((abs(difference), f"{corner}: {key[0]} of {key[1]} ({key[2]}) is {view[key]:.1f} ps "
-                                                f"in the view and {layout[key]:.1f} in the layout"))
-        if corner_worst[1]:
-            summary.append(f"{corner} {corner_worst[0]:+.1f} ps ({corner_worst[1][0]} {corner_worst[1][1]} "
-                           f"{corner_worst[1][2]})")
-            print(f"{corner}: {len(view)} figures in the view, {len(layout)} from the layout, largest difference "
-                  f"{summary[-1]}; not compared, as the mode holds them constant: {' '.join(sorted(constant))}")
-            for kind, (difference, key) in sorted(worst_by_kind.items()):
-                print(f"    {kind:6} largest difference {difference:+7.1f} ps at {key[1]} ({key[2]})")
-        if abs(corner_worst[0]) >= abs(worst[0]):
-            worst = corner_worst
+    compared = 0
+    for level, (_, views) in levels.items():
+        for corner in CORNERS:
+            name = f"{level}_{corner}"
+            view_path = os.path.join(views, f"{level}_{corner.lower()}.lib")
+            found, missed, lines, corner_worst = compare(level, corner, view_path,
+                                                         os.path.join(args.build, f"{name}.tsv"),
+                                                         os.path.join(args.build, f"{name}.log"))
+            faults += found
+            misses += missed
+            for line in lines:
+                print(line)
+            if corner_worst is not None:
+                compared += 1
+                if worst[1] is None or abs(corner_worst[0]) >= abs(worst[0]):
+                    worst = (corner_worst[0], (level, corner) + corner_worst[1])
     faults += [text for _, text in sorted(misses, reverse=True)]
-    for fault in faults[:30]:
+    for fault in faults[:40]:
         print(fault)
-    if len(faults) > 30:
-        print(f"and {len(faults) - 30} more")
-    verdict = "FAIL" if faults or len(summary) != len(CORNERS) else "PASS"
-    figure = f"largest difference {worst[0]:+.1f} ps" if worst[1] else "no comparison"
-    print(f"liberty_ports: {verdict} {figure} over {len(summary)} corners (at most {TOLERANCE_PS:.0f} ps), "
+    if len(faults) > 40:
+        print(f"and {len(faults) - 40} more")
+    expected = len(levels) * len(CORNERS)
+    verdict = "FAIL" if faults or compared != expected else "PASS"
+    figure = (f"largest difference {worst[0]:+.1f} ps ({' '.join(worst[1][:3])} {worst[1][3]} {worst[1][4]})"
+              if worst[1] else "no comparison")
+    print(f"liberty_ports: {verdict} {figure} over {compared} of {expected} views (at most {TOLERANCE_PS:.0f} ps), "
           f"{len(faults)} faults, {time.time() - started:.0f} s")
     return 0 if verdict == "PASS" else 1
 

@@ -2,23 +2,32 @@ set check_name liberty_ports
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 set started [clock seconds]
 set corner $::env(PORTS_CORNER)
-set tile $::env(FLAT_TILE)
+set level $::env(PORTS_LEVEL)
 
-# ROUTED TILE
+# ROUTED LAYOUT
+# The top reads the tiles' views of the same corner, as its own views are
+# written.
 flat_liberty $corner
-read_verilog [flat_file $tile/layout/final.v]
-link_design besra_tile
-read_spef [flat_file $tile/parasitics/$corner.spef]
-# A tile placed but without its tree is modelled with ideal clocks, and is
-# compared so with PORTS_CLOCKS=ideal.
-set ideal [expr {[info exists ::env(PORTS_CLOCKS)] && $::env(PORTS_CLOCKS) eq "ideal"}]
-set ::clock_tree_built [expr {!$ideal}]
+if {$level eq "besra_tc"} {
+    read_liberty [flat_file $::env(PORTS_TILE_VIEWS)/besra_tile_[string tolower $corner].lib]
+}
+read_verilog [flat_file $::env(PORTS_NETLIST)]
+link_design $level
+set spef [flat_file $::env(PORTS_SPEF)]
+
+# CONSTRAINTS OF THE MODE
 # The views are written without the constraints' driving cells, which the
 # timer would count into every arc, so the layout is timed without them too.
+# The budgets' helper is read with ::clock_tree_built at 0, so that it gives
+# the bare clock and no port keeps a -reference_pin when its delays are set
+# again below: the views count from the clock's edge at its pin. A tile
+# placed but without its tree is modelled with ideal clocks, and is compared
+# so with PORTS_CLOCKS=ideal.
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
-read_sdc [flat_file flow/besra_tile/func.sdc]
-if {$ideal} {
+set ::clock_tree_built 0
+read_sdc [flat_file $::env(PORTS_SDC)]
+if {[info exists ::env(PORTS_CLOCKS)] && $::env(PORTS_CLOCKS) eq "ideal"} {
     unset_propagated_clock [all_clocks]
 } else {
     set_propagated_clock [all_clocks]
@@ -27,18 +36,37 @@ puts "liberty_ports: constraints read after [expr {[clock seconds] - $started}] 
 
 # PORT CONDITIONS
 # As the views are written: ideal drivers at the inputs, so the clock and
-# the data reach the pins with no slew, and the constraints' load at the
-# outputs. Each port is timed from the edge at the clock pin, without the
-# budgets' reference to the mean clock arrival. The views carry neither
-# derates nor uncertainty, which the top adds where it uses them, so both
-# are left out here too. Ports that the mode holds constant have no timing.
+# the data reach the pins with no slew, and the constraints' loads at the
+# outputs. The views carry neither derates nor uncertainty, which the level
+# above adds where it uses them, so both are left out here too. Ports that
+# the mode holds constant have no timing.
+# Every data port counts from a clk_core edge. At the top the two clocks are
+# edge-aligned and clk_fabric has twice the period, so a setup check to
+# either clock spans one core period and a hold check is at the same edge,
+# which leaves each figure as it is against the port's own clock.
 set_drive 0 [all_inputs]
 set data_inputs {}
 set constant {}
+set unused {}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 foreach port [all_inputs] {
-    if {[get_full_name $port] eq "clk_core"} continue
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
     if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
-        lappend constant [get_full_name $port]
+        lappend constant $name
+        continue
+    }
+    # An unused input would show as its own endpoint with zero slack.
+    set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
+    set loaded [$edges has_next]
+    $edges finish
+    if {!$loaded} {
+        lappend unused $name
         continue
     }
     lappend data_inputs $port
@@ -47,13 +75,15 @@ set_input_delay 0 -clock clk_core $data_inputs
 set_output_delay 0 -clock clk_core [all_outputs]
 set_clock_uncertainty 0 [all_clocks]
 unset_timing_derate
-read_spef [flat_file $tile/parasitics/$corner.spef]
+read_spef $spef
 set period [get_property [get_clocks clk_core] period]
+puts "liberty_ports: parasitics read after [expr {[clock seconds] - $started}] s"
 
 # FIGURES
 # Setup and hold of each input for a rising and a falling data edge, and the
 # latest and earliest clock-to-output of each output, in ps, from the worst
-# slack through each port. A port that no path passes has no figure.
+# slack through each port. A port that no path passes has no figure. Every
+# port is listed with its direction, and every output with its load in fF.
 proc slack {port property} {
     set value [get_property $port $property]
     if {$value eq "" || abs($value) > 1e20} {
@@ -62,16 +92,43 @@ proc slack {port property} {
     return $value
 }
 
-set out [open $::env(PORTS_OUT) w]
+# Inputs whose worst path ends at a set_max_delay bound, such as the
+# asynchronous resets, are listed with the bound's slack. A setup arc counts
+# from the clock pin and cannot stand for such a bound.
+set bounded {}
+foreach edge {rise fall} {
+    foreach end [find_timing_paths -${edge}_from $data_inputs -path_delay max -path_group {{path delay}} \
+                     -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+        set key [get_property [get_property $end startpoint] full_name],$edge
+        set slack [get_property $end slack]
+        if {![dict exists $bounded $key] || $slack < [dict get $bounded $key]} {
+            dict set bounded $key $slack
+        }
+    }
+}
+
+set out [open $::env(PORTS_OUT).partial w]
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    puts $out "port\t$name\t[get_property $port direction]\t0"
+}
+foreach name $clock_ports {
+    puts $out "clock\t$name\t-\t0"
+}
 foreach name $constant {
     puts $out "constant\t$name\t-\t0"
+}
+foreach name $unused {
+    puts $out "unused\t$name\t-\t0"
 }
 foreach port $data_inputs {
     set name [get_full_name $port]
     foreach edge {rise fall} {
         set setup [slack $port slack_max_$edge]
         set hold [slack $port slack_min_$edge]
-        if {$setup ne ""} {
+        if {[dict exists $bounded $name,$edge] && $setup ne "" && [dict get $bounded $name,$edge] <= $setup + 1e-3} {
+            puts $out "bound\t$name\t$edge\t[dict get $bounded $name,$edge]"
+        } elseif {$setup ne ""} {
             puts $out "setup\t$name\t$edge\t[expr {$period - $setup}]"
         }
         if {$hold ne ""} {
@@ -81,6 +138,7 @@ foreach port $data_inputs {
 }
 foreach port [all_outputs] {
     set name [get_full_name $port]
+    puts $out "load\t$name\t-\t[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]"
     foreach edge {rise fall} {
         set late [slack $port slack_max_$edge]
         set early [slack $port slack_min_$edge]
@@ -93,4 +151,5 @@ foreach port [all_outputs] {
     }
 }
 close $out
-puts "liberty_ports: figures of $corner written to $::env(PORTS_OUT) after [expr {[clock seconds] - $started}] s"
+file rename -force $::env(PORTS_OUT).partial $::env(PORTS_OUT)
+puts "liberty_ports: figures of $level at $corner written to $::env(PORTS_OUT) after [expr {[clock seconds] - $started}] s"

@@ -16,9 +16,23 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $sdc
 unset_timing_derate
-set_kit_parasitics
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+
+# The reset pins are asynchronous and only bounded, by set_max_delay
+# -ignore_clock_latency. A setup arc counts from the clock pin and would credit
+# the macro's own clock tree to the reset wire (355 ps at SS), so the views
+# carry no arc on them and chip integration takes the bound from the hand-off
+# constraints.
+set_false_path -from [get_ports {rst_core_n rst_fabric_n}]
+
+# PARASITICS
+# The sign-off extraction of the routed top at this corner, named by
+# FLOW_SPEF, as the macro's own analysis and the hand-off use it. The router's
+# extraction gives long nets about a fifth more capacitance, which put the
+# result ports' clock-to-output up to 31 ps late at SS.
+if {![info exists ::env(FLOW_SPEF)] || ![file readable $::env(FLOW_SPEF)]} {
+    error "views: FLOW_SPEF must name the sign-off parasitics of corner $corner"
+}
+read_spef $::env(FLOW_SPEF)
 
 # MACRO VIEWS
 file mkdir $build_dir/views
