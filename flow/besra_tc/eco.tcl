@@ -13,10 +13,12 @@ remove_fillers
 # The band is crowded on M6, and the router may detour a stream pass wire far
 # enough that the east pin's buffer sees a slew over the limit, which repair
 # may not touch. On the extracted wires each such input gets a buffer
-# halfway, the new halves keep their layers, and only they are routed again.
+# halfway, legalized, the new halves keep their layers, and the nets that
+# changed are routed again.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
 split_slow_wires $split_buffer $pass_layers
+detailed_placement
 global_route -end_incremental
 detailed_route -droute_time_limit $eco_route_time_limit
 
