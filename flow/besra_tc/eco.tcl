@@ -12,12 +12,59 @@ remove_fillers
 # SLOW PASS WIRES
 # The band is crowded on M6, and the router may detour a stream pass wire far
 # enough that the east pin's buffer sees a slew over the limit, which repair
-# may not touch. On the extracted wires each such input gets a buffer
-# halfway, legalized, the new halves keep their layers, and the nets that
-# changed are routed again.
+# may not touch. Sign-off's extraction sees these wires a few ps slower than
+# the flow's (322 ps against under 320 ps on one of them), so on the extracted
+# wires each input of a pass wire whose slew passes pass_slew_target gets a
+# buffer halfway, as split_slow_wires places it. The buffers are legalized,
+# the new halves keep the pass layers and the mark, and the nets that changed
+# are routed again. Wires over the limit are split first, as before.
+set pass_slew_target 290                ;# ps, below the 320 ps limit
+
+proc pass_wire_pins {target} {
+    # The design's limit is tightened for one report, then set far above the
+    # library's limits, which bind again.
+    set_max_transition $target [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set_max_transition 1e6 [current_design]
+    set block [ord::get_db_block]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name slew]} continue
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$inst eq "NULL"} continue
+        set term [$inst findITerm $pin_name]
+        if {$term eq "NULL" || ![$term isInputSignal] || [$term getNet] eq "NULL" || ![[$term getNet] isDoNotTouch]} continue
+        lappend pins [list $inst $term $slew]
+    }
+    return $pins
+}
+
+proc split_pass_wires {buffer layers target} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    foreach entry [pass_wire_pins $target] {
+        lassign $entry inst term slew
+        set net [$term getNet]
+        lassign [[net_driver $net] getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        $net setDoNotTouch 0
+        set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[[$term getMTerm] getName]]
+        set new [insert_buffer -load_pins $pin -buffer_cell $buffer \
+            -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+            -buffer_name slew_split -net_name slew_split]
+        foreach side {A Y} {
+            set half [[[$block findInst [get_full_name $new]] findITerm $side] getNet]
+            $half setDoNotTouch 1
+            set_net_routing -layers $layers [get_nets [$half getName]]
+        }
+        puts "slew: pass wire to [$inst getName] at $slew ps split halfway"
+    }
+}
+
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
 split_slow_wires $split_buffer $pass_layers
+split_pass_wires $split_buffer $pass_layers $pass_slew_target
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_time_limit $eco_route_time_limit
