@@ -1,6 +1,9 @@
 comma := ,
 FLOW_THREADS ?= 8
 BUILD ?= build
+# Extra options of the whole sign-off runs, such as --record after a change
+# that moves their figures.
+SIGNOFF_FLAGS ?=
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -193,7 +196,7 @@ congestion-besra_tc: runs/besra_tc_4_groute_congestion.png
 # SIGN-OFF OF THE TILE
 # The whole run, on the routed tile; the top's run needs it to have passed.
 signoff-besra_tile: $(BUILD)/besra_tile/6_final.odb
-	$(SIGNOFF) run signoff/besra_tile.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/besra_tile
+	$(SIGNOFF) run signoff/besra_tile.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/besra_tile
 .PHONY: signoff-besra_tile
 
 # WHOLE LEVELS

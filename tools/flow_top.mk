@@ -27,7 +27,7 @@ $(eval $(call picture,besra_tc,8_final,$(KIT_LEF)/fakeram_256x64.lef $(TILE_VIEW
 # SIGN-OFF OF THE TOP
 # The whole run; it needs the tile's own whole run to have passed.
 signoff-besra_tc: $(TOP_BUILD)/8_final.odb
-	$(SIGNOFF) run signoff/besra_tc.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/besra_tc
+	$(SIGNOFF) run signoff/besra_tc.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/besra_tc
 .PHONY: signoff-besra_tc
 
 # VIEWS OF THE TOP
