@@ -1,18 +1,18 @@
 name,figure,value
 besra_tc,bench_vectors_per_cycle,1
-besra_tc,cell_area_um2,8500.68
+besra_tc,cell_area_um2,7709.99
 besra_tc,core_area_um2,60057.3
 besra_tc,die_area_um2,60547.1
 besra_tc,excepted_endpoints,8
 besra_tc,exceptions,6
-besra_tc,hold_slack_ns,0.005576
+besra_tc,hold_slack_ns,0.006747
 besra_tc,max_delays_ns,1
 besra_tc,period_ns,1
-besra_tc,power_mw,83.1643
-besra_tc,setup_slack_ns,0.086751
-besra_tc,synth_cells,25837
+besra_tc,power_mw,83.2573
+besra_tc,setup_slack_ns,0.029668
+besra_tc,synth_cells,25838
 besra_tc,timed_endpoints,52512
-besra_tc,wire_length_um,900765
+besra_tc,wire_length_um,1.02065e+06
 besra_tile,bench_vectors_per_cycle,1
 besra_tile,cell_area_um2,2834.6
 besra_tile,core_area_um2,4112
