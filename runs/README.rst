@@ -19,7 +19,9 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 8     besra_tile sign-off, routed +86.3   0        +9.6    0        0     17,088   2,834.6   besra_tile_route.rst
 9     besra_tc   global route     +37.2   0        n/a     0        n/a   n/a      n/a       besra_tc_route.rst
 10    besra_tc   sign-off, routed +96.6   0        +5.7    0        1     52,219   8,481.8   besra_tc_route.rst
-11    besra_tc   sign-off, final  +86.8   0        +5.6    0        1     52,404   8,500.7   besra_tc_signoff.txt
+11    besra_tc   sign-off, final  +86.8   0        +5.6    0        1     52,404   8,500.7   closure.rst
+12    besra_tile sign-off, final  +86.7   0        +9.6    0        0     17,088   2,834.6   besra_tile_signoff.txt
+13    besra_tc   sign-off, final  +29.7   0        +6.7    0        0     44,962   7,710.0   besra_tc_signoff.txt
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -29,5 +31,9 @@ sign-off command's figures (setup at func SS, hold at the worst corner, DRC
 markers outside the classes that stock blocks also show): row 8 from commit
 c38b4e3, rows 9 and 10 from the layout of commit 17b7a0c before its last
 test-enable fix, row 11 from the final top of commit 3a142bc with the RTL of
-commit 895c719. Timing from row 8 on is with propagated clocks and extracted
-parasitics.
+commit 895c719. Row 12 is the tile's whole run from a clean checkout of
+commit d636b1c with an empty build folder (``make signoff``), and row 13 the
+top's whole run on the final top of that checkout brought to commit be6a9bf
+(ECO of commit e080fc7), both with the RTL of commit 895c719; ``closure.rst``
+tells how the two came about. Timing from row 8 on is with propagated clocks
+and extracted parasitics.
