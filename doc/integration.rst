@@ -10,7 +10,9 @@ registers are given in the Besra-TC interface, and the behaviour in the
 Besra-TC specification.
 
 Unless a figure names another run, layout figures come from the final layouts
-of the sign-off runs of the tile and the top (runs 8 and 11 of the run table),
+of the whole sign-off runs of the tile and the top (runs 12 and 13 of the run
+table: the tile of commit d636b1c and the top of commit e080fc7, both with the
+RTL of commit 895c719), the project's own checks from those two runs' outputs,
 and pin figures from the top's LEF view and final DEF of those runs.
 
 Rows of cores
@@ -133,8 +135,8 @@ arrival of ``clk_fabric`` at its pin within this window of the arrival of
 ======================================= =============
 ``clk_fabric`` against ``clk_core``     Allowed
 ======================================= =============
-later                                   at most 20 ps
-earlier                                 at most 15 ps
+later                                   at most 15 ps
+earlier                                 at most 5 ps
 ======================================= =============
 
 The window holds between the latest arrival at one pin and the earliest at the
@@ -155,8 +157,8 @@ Pin              Layer Offset, um
 
 The insertion delay inside the macro is carried in the Liberty models. The
 flat analysis of the whole macro at SS (``make check-clock-insertion``) gives
-434.7 ps on ``clk_core`` with a skew of 80.7 ps, and 397.2 ps on
-``clk_fabric`` with a skew of 10.0 ps, against limits of 595 ps and 100 ps.
+400.7 ps on ``clk_core`` with a skew of 58.6 ps, and 395.0 ps on
+``clk_fabric`` with a skew of 32.8 ps, against limits of 595 ps and 100 ps.
 
 Both clocks must run during every reset, because the flops are reset through
 their data inputs.
@@ -164,9 +166,9 @@ their data inputs.
 Arrival difference between the clock pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-We derived the window from the flat timing of the whole macro, the top and the
-eight tiles each with its own parasitics, on the final layouts of the sign-off
-runs (``make check-flat-timing``). With the pins aligned, the worst slack of
+The window comes from the flat timing of the whole macro, the top and the
+eight tiles each with its own parasitics, on the final layouts of runs 12 and
+13 (``make check-flat-timing``). With the pins aligned, the worst slack of
 the paths between the clocks is, in ps:
 
 =========== ====== ========== ========== ========== ==========
@@ -174,10 +176,10 @@ Mode        Corner Core to    Core to    Fabric to  Fabric to
                    fabric,    fabric,    core,      core,
                    setup      hold       setup      hold
 =========== ====== ========== ========== ========== ==========
-func        SS          249.0       34.7      110.7       55.1
-func        FF          310.6       25.8      389.0       22.3
-scan_shift  SS         3750.7       34.7     3802.9       55.1
-scan_shift  FF         3816.0       25.8     3889.0       22.3
+func        SS          173.0       48.7       83.3       49.8
+func        FF          258.7       23.0      330.4        9.0
+scan_shift  SS         3673.0       48.7     3697.4       49.8
+scan_shift  FF         3758.7       23.0     3830.4        9.0
 =========== ====== ========== ========== ========== ==========
 
 The two clock pins share no part of the tree inside the macro, so an offset
@@ -185,47 +187,51 @@ between them moves these slacks ps for ps. A later ``clk_fabric`` gives the
 paths from ``clk_core`` into it more setup slack and less hold slack, and does
 the reverse to the paths from ``clk_fabric`` into ``clk_core``.
 
-* ``clk_fabric`` may arrive up to 25.8 ps late. The bound is the hold slack at
-  FF from ``u_control.busy`` to the fabric side's copy of the status
-  (``u_regs.status_copy[0]``). The setup slack back into ``clk_core``, 110.7 ps
-  at SS, allows more.
-* ``clk_fabric`` may arrive up to 22.3 ps early. The bound is the hold slack at
-  FF from the fill port's capture register (``u_fill.capture_data``) to the
-  fill buffer entries on ``clk_core`` (``u_fill.entry_data``). The setup slack
-  into ``clk_fabric``, 249.0 ps at SS, allows more.
+* ``clk_fabric`` may arrive up to 23.0 ps late. The bound is the hold slack at
+  FF from ``u_control.start_seen`` to the fabric side's ``u_regs.start_toggle``.
+  The setup slack back into ``clk_core``, 83.3 ps at SS, allows more.
+* ``clk_fabric`` may arrive up to 9.0 ps early. The bound is the hold slack at
+  FF from the slice table (``u_regs.slice_table[29]``, on ``clk_fabric``) to
+  the job table that copies it (``u_issue.job_table[29]``, on ``clk_core``).
+  The setup slack into ``clk_fabric``, 173.0 ps at SS, allows more.
 
 Both modes give the same hold slack, and the 5 ns period of ``scan_shift``
-leaves its setup slack far from either bound. We keep 5 ps of each bound in
-reserve, so that a later layout of the same flow that moves these paths by a
-few ps leaves the window as it is, and round down to a multiple of 5 ps. This
-gives 20 ps late and 15 ps early.
+leaves its setup slack far from either bound. The window keeps at least 4 ps
+of each bound in reserve, so that a later layout of the same flow that moves
+these paths by a few ps leaves it as it is, and is rounded down to a multiple
+of 5 ps: 15 ps late and 5 ps early. The early side is narrow; the hold slack
+of the fabric-to-core paths at FF would have to grow for a wider window.
 
 ``make check-flat-timing`` times the macro with the pins aligned and with
-``clk_fabric`` 15 ps early and 20 ps late, as source latency on
+``clk_fabric`` 5 ps early and 15 ps late, as source latency on
 ``clk_fabric`` (make variables ``CHECK_CLOCK_EARLY`` and
 ``CHECK_CLOCK_LATE``). It passes only when every mode and corner passes at
-every offset, with no setup or hold violation anywhere in the macro. The worst
-slack between the clocks, at FF in both modes, in ps:
+every offset, with no setup or hold violation anywhere in the macro:
 
 ================ =============== =============== ========
 ``clk_fabric``   Hold, core to   Hold, fabric to Verdict
-offset           fabric          core
+offset           fabric, FF      core, FF
 ================ =============== =============== ========
-0                           25.8            22.3 PASS
-15 ps early                 40.8             7.3 PASS
-20 ps late                   5.8            42.3 PASS
-25 ps early                 50.8            -2.7 FAIL
-30 ps late                  -4.2            52.3 FAIL
+0                           23.0             9.0 PASS
+5 ps early                  28.0             4.0 PASS
+15 ps late                   8.0            24.0 PASS
+15 ps early                 38.0            -6.0 FAIL
 ================ =============== =============== ========
 
 ::
 
-    flat_timing: PASS setup WNS 86.3 ps, hold WNS 5.6 ps over 12 runs at clock offsets 0, -15, 20 ps, 0 failed (500 s)
+    flat_timing: PASS setup WNS 22.9 ps, hold WNS 4.0 ps over 12 runs at clock offsets 0, -5, 15 ps, 0 failed (1191 s)
 
-The last two rows come from the same check with ``CHECK_CLOCK_EARLY=25`` and
-``CHECK_CLOCK_LATE=30``, which fails as it must. The check prints the window
-that the aligned runs allow before any margin, so a new layout shows at once
-whether these figures still hold.
+The last row comes from the same check with the earlier window, below.
+
+The same check with the window of the earlier layouts (15 ps early, 20 ps
+late) fails on these layouts, as it must: at 15 ps early the hold slack from
+``u_regs.slice_table[29]`` to ``u_issue.job_table[29]`` at FF is -6.0 ps::
+
+    flat_timing: FAIL setup WNS 22.9 ps, hold WNS -6.0 ps over 12 runs at clock offsets 0, -15, 20 ps, 2 failed (2754 s)
+
+The check prints the window that the aligned runs allow before any margin,
+so a new layout shows at once whether these figures still hold.
 
 Resets
 ------
@@ -303,8 +309,11 @@ Port              Width  Use
 All scan ports are on the north edge. In the ``scan_shift`` mode both clocks
 run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. Each tile
 chain holds 955 flops, and the top's chains 1,490 or 1,491, except chain 39
-with 430, 41,423 scan flops in all (``make check-scan-shift`` on the routed
-layouts of 06:10, not yet on the final ones). The kit's scan flops have only
+with 430, 41,423 scan flops in all. ``make check-scan-shift`` on the final
+netlists of runs 12 and 13 shifts every chain with 0 wrong bits (40 of 40
+chains, 41,423 of 41,423 flops). The top's chains are stitched again after
+its clock tree is built, along the tree; each chain keeps its length and its
+ports. The kit's scan flops have only
 an inverted output, so each chain inverts at every flop, and the test patterns
 must allow for it.
 
@@ -336,8 +345,8 @@ neighbour's, and a chip grid on M9 itself could not line up with every core.
 
 The macro holds its static IR drop within 3% of the supply from those pins
 (1% inside a tile and 2% in the top), taking each bank as 2 mW, an estimate.
-``make check-ir-drop`` on the sign-off runs gives 1.131% on VDD and 1.257% on
-VSS (1.183% in the top and 0.074% in the tile). The drop of the chip's own
+``make check-ir-drop`` on the sign-off runs gives 1.125% on VDD and 1.256% on
+VSS (1.182% in the top and 0.074% in the tile). The drop of the chip's own
 grid adds to it.
 
 The power of one core at TT:
@@ -345,41 +354,70 @@ The power of one core at TT:
 =============================================== ============= ==========================
 Load                                            Power         Run
 =============================================== ============= ==========================
-full load, mean over the bench's workload run   83.2 mW       sign-off run of the final
-                                                              top (run 11)
-full load, standard cells, 384 cycles at one    123.5 mW      ``make check-idle-power``,
-vector per cycle                                              routed layouts of 06:10
-parked, standard cells, clocks running, no      5.53 mW       ``make check-idle-power``,
-stream or fill                                  (4.5%)        routed layouts of 06:10
+full load, mean over the bench's workload run   83.3 mW       whole sign-off run of the
+                                                              final top (run 13)
+full load, standard cells, 384 cycles at one    122.4 mW      ``make check-idle-power``
+vector per cycle                                              on runs 12 and 13
+parked, standard cells, clocks running, no      5.61 mW       ``make check-idle-power``
+stream or fill                                  (4.6%)        on runs 12 and 13
 =============================================== ============= ==========================
 
-The sign-off figure averages the whole workload run (``test=workload``,
-1,809.6 ns). Of it, 16.1 mW is in the top's own cells and 67.0 mW in the tiles
-and banks, where each tile counts with the 3.52 mW of the tile's own run. The
-idle check counts the standard cells of the top and of every tile flat, over
-one window of 384 cycles in which a vector enters every cycle and another with
-no stream or fill, so parked cores draw 4.5% of full load in their standard
-cells. It puts 22.6 mW in the banks in both windows.
-Bank power rests on the abstract ``fakeram_256x64`` model and is an estimate.
-At 83.2 mW a core, 1,024 cores draw 85.2 W at TT. The idle check has not been
-run on the final layouts, and no figure is on record for SS or FF.
+The sign-off figure averages the whole workload run (``test=workload``), with
+each tile counted at the 3.524 mW of the tile's own run and the banks at what
+their model states. The idle check counts the standard cells of the top and
+of every tile flat, over one window of 384 cycles in which a vector enters
+every cycle and another with no stream or fill, so parked cores draw 4.6% of
+full load in their standard cells. It puts 22.6 mW in the banks in both
+windows. Bank power rests on the abstract ``fakeram_256x64`` model and is an
+estimate. At 83.3 mW a core, 1,024 cores draw 85.3 W at TT; at the idle
+check's full load with the banks, 145 mW a core, 148 W. No figure is on
+record for SS or FF.
 
-Views handed over
------------------
+Hand-off folder
+---------------
 
-=========== ===================================================================
-View        Contents
-=========== ===================================================================
-LEF         outline, pins and routing blockages on M1 to M7, supply pins on M9
-GDS         the layout of the macro. The kit's ``fakeram_256x64`` is an abstract
-            without layout, so the banks are empty in it.
-Liberty     port timing at SS (0.63 V, 100 C), TT and FF, each within 10 ps of
-            the routed macro's own analysis at that corner
-netlist     Verilog of the routed macro, with the scan chains stitched
-SPEF        parasitics of the routed top and of the tile
-SDC         the constraints at the pins, for the ``func`` and ``scan_shift``
-            modes
-=========== ===================================================================
+``make handoff`` builds ``build/handoff`` from the final layouts and the whole
+sign-off runs of one commit, and writes ``SHA256SUMS`` over every
+file. It fails when an input is missing, when the tile cell in the macro's GDS
+is empty, or when a hand-off SDC gives other port slacks than the project's
+constraints. The folder on record comes from the layouts and whole runs of
+runs 12 and 13, built in the checkout at commit 1e0c04c (the top's layout from
+the ECO of commit e080fc7): the tile cell in the macro's GDS holds 9,463,008
+shapes, and the two hand-off SDCs give the project's port slacks at SS on all
+4,924 of them within 0.000 ps::
 
-The banks' timing and power rest on the abstract ``fakeram_256x64`` model,
-which has a single typical Liberty, so the views carry them as estimates.
+    handoff_sdc: PASS largest difference 0.000 ps over 4924 port slacks of 2 modes at SS (at most 0.01 ps), 0 faults, 370 s
+
+=============================== ============================================== ===========================================
+File                            What it is for                                 Made by
+=============================== ============================================== ===========================================
+``besra_tc/besra_tc.gds``       the macro's layout, with the eight tiles       the top's final stage (``8_final``)
+                                merged in. The kit's ``fakeram_256x64`` has
+                                no layout, so the banks are empty cells.
+``besra_tc/besra_tc.lef``       outline, the 1,234 signal pins (M4 and M7),    the top's views stage, in each corner's
+                                blockages on M1 to M9 over the outline, VDD    own session
+                                and VSS pin shapes on M9
+``besra_tc/besra_tc_ss.lib``    port timing and the macro's area at SS         the top's views stage on the sign-off
+``besra_tc/besra_tc_tt.lib``    (0.63 V, 100 C), TT and FF. Held to the routed parasitics of its corner; held to the
+``besra_tc/besra_tc_ff.lib``    top within 10 ps on every port but the setup   routed top by ``make check-liberty-ports``,
+                                of ``axi_araddr[8]`` to ``[11]``, where the    which fails on those 12 figures
+                                views are 12.4 to 14.8 ps pessimistic (open)
+``besra_tc/besra_tc.v``         the routed netlist, scan chains stitched       the top's whole sign-off run
+``besra_tc/besra_tc_SS.spef``   parasitics of the routed top at SS, TT and FF; the top's whole sign-off run
+``besra_tc/besra_tc_TT.spef``   the kit has one set of RC rules for every
+``besra_tc/besra_tc_FF.spef``   corner, so the three files are the same
+``besra_tc/besra_tc_func.sdc``  the constraints at the pins in ``func`` and    ``scripts/handoff_sdc.py`` from the routed
+``besra_tc/besra_tc_scan_       ``scan_shift``, with the port delays named     top; they read in a session with only this
+shift.sdc``                     against their reference pins; they source      folder and the kit, and give the project's
+                                nothing                                        port slacks at SS
+``besra_tile/besra_tile.gds``   the tile's layout, as merged into the macro    the tile's final stage (``6_final``)
+``besra_tile/besra_tile.lef``   the tile's abstract, for a flat analysis       the tile's views stage
+``besra_tile/besra_tile_*.lib`` the tile's port timing at SS, TT and FF        the tile's views stage; held to the routed
+                                                                               tile by ``make check-liberty-ports``
+=============================== ============================================== ===========================================
+
+Estimates: every path through a bank and the banks' power rest on the
+abstract ``fakeram_256x64`` model, which has one typical Liberty for all
+corners and no layout, and the IR drop figures take each bank as an estimated
+2 mW. The Liberty views carry the bank paths on that model, so their port
+timing on paths that start or end at a bank is an estimate at SS and FF.
