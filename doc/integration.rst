@@ -407,8 +407,8 @@ File                            What it is for                                 M
 ``besra_tc/besra_tc_TT.spef``   the kit has one set of RC rules for every
 ``besra_tc/besra_tc_FF.spef``   corner, so the three files are the same
 ``besra_tc/besra_tc_func.sdc``  the constraints at the pins in ``func`` and    ``scripts/handoff_sdc.py`` from the routed
-``besra_tc/besra_tc_scan_       ``scan_shift``, with the port delays named     top; they read in a session with only this
-shift.sdc``                     against their reference pins; they source      folder and the kit, and give the project's
+``besra_tc_scan_shift.sdc``     ``scan_shift``, with the port delays named     top; they read in a session with only this
+(in ``besra_tc/``)              against their reference pins; they source      folder and the kit, and give the project's
                                 nothing                                        port slacks at SS
 ``besra_tile/besra_tile.gds``   the tile's layout, as merged into the macro    the tile's final stage (``6_final``)
 ``besra_tile/besra_tile.lef``   the tile's abstract, for a flat analysis       the tile's views stage
