@@ -84,14 +84,16 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 endef
 
 # VIEWS
-# One session a corner, from the final database.
+# One session a corner, from the final database, with laypnr's timer set as
+# the sign-off timer times (tools/views_timer.tcl).
+VIEW_TIMER := tools/views_timer.tcl
 # $(call views,LEVEL,FINAL,NETLIST)
 define views
-$(eval $(call stamp,$(BUILD)/$(1)/views.sha,$(BUILD)/$(1)/$(2).odb $$($(1)_SETTINGS) flow/$(1)/views.tcl))
+$(eval $(call stamp,$(BUILD)/$(1)/views.sha,$(BUILD)/$(1)/$(2).odb $$($(1)_SETTINGS) flow/$(1)/views.tcl $(VIEW_TIMER)))
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sha
-	$(call laypnr_stage,$(1),views_ss,flow/$(1)/views.tcl,$(3),FLOW_CORNER=SS)
-	$(call laypnr_stage,$(1),views_tt,flow/$(1)/views.tcl,$(3),FLOW_CORNER=TT)
-	$(call laypnr_stage,$(1),views_ff,flow/$(1)/views.tcl,$(3),FLOW_CORNER=FF)
+	$(call laypnr_stage,$(1),views_ss,flow/$(1)/views.tcl,$(3),FLOW_CORNER=SS FLOW_VIEW_TIMER=$(VIEW_TIMER))
+	$(call laypnr_stage,$(1),views_tt,flow/$(1)/views.tcl,$(3),FLOW_CORNER=TT FLOW_VIEW_TIMER=$(VIEW_TIMER))
+	$(call laypnr_stage,$(1),views_ff,flow/$(1)/views.tcl,$(3),FLOW_CORNER=FF FLOW_VIEW_TIMER=$(VIEW_TIMER))
 $(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef ;
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 .PHONY: views-$(1)

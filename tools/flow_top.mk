@@ -35,11 +35,11 @@ signoff-besra_tc: $(TOP_BUILD)/8_final.odb
 # parasitics that the whole sign-off run extracted at that corner; so the views
 # follow signoff-besra_tc.
 TOP_SIGNOFF_SPEF := $(BUILD)/signoff/besra_tc/parasitics
-$(eval $(call stamp,$(TOP_BUILD)/views.sha,$(TOP_BUILD)/8_final.odb $$(TOP_SETTINGS) $(TILE_VIEWS)/besra_tile_tt.lib flow/besra_tc/views.tcl $(TOP_SIGNOFF_SPEF)/SS.spef $(TOP_SIGNOFF_SPEF)/TT.spef $(TOP_SIGNOFF_SPEF)/FF.spef))
+$(eval $(call stamp,$(TOP_BUILD)/views.sha,$(TOP_BUILD)/8_final.odb $$(TOP_SETTINGS) $(TILE_VIEWS)/besra_tile_tt.lib flow/besra_tc/views.tcl $(VIEW_TIMER) $(TOP_SIGNOFF_SPEF)/SS.spef $(TOP_SIGNOFF_SPEF)/TT.spef $(TOP_SIGNOFF_SPEF)/FF.spef))
 $(TOP_BUILD)/views/besra_tc.lef: $(TOP_BUILD)/views.sha
-	$(call laypnr_stage,besra_tc,views_ss,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=SS FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/SS.spef)
-	$(call laypnr_stage,besra_tc,views_tt,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=TT FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/TT.spef)
-	$(call laypnr_stage,besra_tc,views_ff,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=FF FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/FF.spef)
+	$(call laypnr_stage,besra_tc,views_ss,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=SS FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/SS.spef FLOW_VIEW_TIMER=$(VIEW_TIMER))
+	$(call laypnr_stage,besra_tc,views_tt,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=TT FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/TT.spef FLOW_VIEW_TIMER=$(VIEW_TIMER))
+	$(call laypnr_stage,besra_tc,views_ff,flow/besra_tc/views.tcl,$(TOP_NETLIST),FLOW_CORNER=FF FLOW_SPEF=$(TOP_SIGNOFF_SPEF)/FF.spef FLOW_VIEW_TIMER=$(VIEW_TIMER))
 $(TOP_BUILD)/views/besra_tc_ss.lib $(TOP_BUILD)/views/besra_tc_tt.lib $(TOP_BUILD)/views/besra_tc_ff.lib: $(TOP_BUILD)/views/besra_tc.lef ;
 views-besra_tc: $(TOP_BUILD)/views/besra_tc.lef
 .PHONY: views-besra_tc
