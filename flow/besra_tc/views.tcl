@@ -34,6 +34,15 @@ if {![info exists ::env(FLOW_SPEF)] || ![file readable $::env(FLOW_SPEF)]} {
 }
 read_spef $::env(FLOW_SPEF)
 
+# TIMER SETTINGS
+# The views are to give each arc as the sign-off analysis times it. The
+# place-and-route tool's own timer has settings beyond the sign-off timer's;
+# the script named by FLOW_VIEW_TIMER sets them so (see the tools' list).
+if {![info exists ::env(FLOW_VIEW_TIMER)] || ![file readable $::env(FLOW_VIEW_TIMER)]} {
+    error "views: FLOW_VIEW_TIMER must name the timer settings of the views"
+}
+source $::env(FLOW_VIEW_TIMER)
+
 # MACRO VIEWS
 file mkdir $build_dir/views
 write_timing_model -library_name besra_tc_$corner -cell_name besra_tc $build_dir/views/besra_tc_$corner.lib

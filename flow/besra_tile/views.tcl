@@ -18,6 +18,15 @@ set_kit_parasitics
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 
+# TIMER SETTINGS
+# The views are to give each arc as the sign-off analysis times it. The
+# place-and-route tool's own timer has settings beyond the sign-off timer's;
+# the script named by FLOW_VIEW_TIMER sets them so (see the tools' list).
+if {![info exists ::env(FLOW_VIEW_TIMER)] || ![file readable $::env(FLOW_VIEW_TIMER)]} {
+    error "views: FLOW_VIEW_TIMER must name the timer settings of the views"
+}
+source $::env(FLOW_VIEW_TIMER)
+
 # TILE VIEWS
 # One corner a session, named by FLOW_CORNER, so that no view takes another
 # corner's delays.
