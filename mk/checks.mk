@@ -32,8 +32,8 @@ endef
 # Besides the aligned clocks, the macro is timed with the clk_fabric pin
 # arriving before and after clk_core by the amounts that the integration notes
 # allow (ps).
-CHECK_CLOCK_EARLY ?= 5
-CHECK_CLOCK_LATE ?= 15
+CHECK_CLOCK_EARLY ?= 25
+CHECK_CLOCK_LATE ?= 25
 
 check-flat-timing:
 	$(call check_log,flat_timing,FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) FLAT_BUILD=$(CHECKS_BUILD)/flat_timing \

@@ -28,9 +28,22 @@ if {[info exists ::env(FLAT_RUN)]} {
     flat_constraints $mode $corner
 
     # CLOCK OFFSET
-    # The clk_fabric pin arrives offset ps after clk_core (before it where
+    # The constraints cover the clock-pin window by uncertainty between the
+    # two clocks. Here the window's share is taken out again, leaving the
+    # margins of the specification, and the offset itself is timed: the
+    # clk_fabric pin arrives offset ps after clk_core (before it where
     # negative). Source latency moves every clk_fabric edge, so the fill and
     # AXI4-Lite port budgets move with their clock.
+    foreach name {clock_pin_window clock_setup_margin clock_hold_margin} {
+        if {![info exists ::$name]} {
+            puts "figures: the constraints of $mode set no $name"
+            exit 1
+        }
+    }
+    foreach {from to} {clk_core clk_fabric clk_fabric clk_core} {
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [dict get $::clock_setup_margin $to]
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold $::clock_hold_margin
+    }
     if {$offset != 0} {
         set_clock_latency -source $offset [get_clocks clk_fabric]
     }

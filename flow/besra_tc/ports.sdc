@@ -1,7 +1,25 @@
 # CLOCK MARGINS
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
-set_clock_uncertainty -setup 60 [get_clocks clk_fabric]
-set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+# The specification's setup margin of each clock, as its capturing clock, and
+# the hold margin of both (ps).
+set ::clock_setup_margin {clk_core 30 clk_fabric 60}
+set ::clock_hold_margin 8
+set_clock_uncertainty -setup [dict get $::clock_setup_margin clk_core] [get_clocks clk_core]
+set_clock_uncertainty -setup [dict get $::clock_setup_margin clk_fabric] [get_clocks clk_fabric]
+set_clock_uncertainty -hold $::clock_hold_margin [get_clocks {clk_core clk_fabric}]
+
+# CLOCK-PIN WINDOW
+# The chip's tree drives clk_core and clk_fabric from one source, and may
+# deliver clk_fabric up to this many ps before or after clk_core (the
+# integration notes' window). Paths between the two clocks take the window as
+# uncertainty on top of the margins above, for setup and hold, in both
+# directions, so that every analysis of the macro times it.
+set ::clock_pin_window 25
+foreach {from to} {clk_core clk_fabric clk_fabric clk_core} {
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup \
+        [expr {[dict get $::clock_setup_margin $to] + $::clock_pin_window}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold \
+        [expr {$::clock_hold_margin + $::clock_pin_window}]
+}
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
