@@ -16,7 +16,7 @@ CHECK_MODEL_LIBS := $(foreach flavour,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SEQ_$(f
     $(foreach group,SIMPLE AO OA,$(CHECK_NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_211120.lib.gz))
 CHECK_BANK_MODEL := tb/models/fakeram_256x64.v
 
-PROJECT_CHECKS := flat-timing clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift
+PROJECT_CHECKS := flat-timing clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift seam seam-fault
 
 .PHONY: checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -76,6 +76,29 @@ check-scan-shift:
 	$(call check_log,scan_shift,$(PYTHON) scripts/scan_shift.py --top $(CHECK_TOP)/layout/final.v \
 	    --tile $(CHECK_TILE)/layout/final.v --liberty $(CHECK_MODEL_LIBS) --models $(CHECK_BANK_MODEL) \
 	    --build $(CHECKS_BUILD)/scan_shift --threads $(CHECK_THREADS))
+
+# SEAM BETWEEN TWO CORES
+# Two copies of the final top abutted east edge to west edge, a strip of
+# CHECK_SEAM_MARGIN um either side of the shared edge, and the flow's KLayout
+# DRC deck over the pair and over each copy alone; the stream pins must meet
+# their partners and nothing else. check-seam-fault moves one stream pin by
+# one track first, and passes only when the seam check then fails.
+CHECK_TOP_GDS ?= build/besra_tc/8_final.gds
+CHECK_SEAM_MARGIN ?= 5
+CHECK_SEAM_FAULT_PIN ?= stream_out_data[100]
+SEAM_DRC = $(PYTHON) scripts/seam_drc.py --gds $(CHECK_TOP_GDS) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --margin $(CHECK_SEAM_MARGIN)
+
+check-seam:
+	$(call check_log,seam_drc,$(SEAM_DRC) --build $(CHECKS_BUILD)/seam_drc)
+
+check-seam-fault:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(SEAM_DRC) --build $(CHECKS_BUILD)/seam_fault --move-pin '$(CHECK_SEAM_FAULT_PIN)' > $(CHECKS_BUILD)/seam_fault.log 2>&1; \
+	    status=$$?; cat $(CHECKS_BUILD)/seam_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q '^seam_drc: FAIL .* [1-9][0-9]* pin faults' $(CHECKS_BUILD)/seam_fault.log; then \
+	        echo "seam_fault: PASS the seam check fails with $(CHECK_SEAM_FAULT_PIN) moved by one track"; \
+	    else echo "seam_fault: FAIL the seam check did not fail on the moved pin"; exit 1; fi
 
 # ALL
 # One check after another, so that none takes more than its share of
