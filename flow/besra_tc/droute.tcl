@@ -22,6 +22,16 @@ split_slow_wires $split_buffer $pass_layers
 estimate_parasitics -global_routing
 split_slow_wires $split_buffer $pass_layers
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# CLOCK GATES WITH A FAR REGISTER
+# A register that the placer left far from its clock gate loads the gate with
+# a long wire. On one layout a register 29 um from its gate took that net to
+# 110 ps at SS on the global routes (the next gate had 49 ps), and to 61.6 ps
+# at TT after extraction, against the clock-pin limit of 60. Such registers
+# move beside their gate before the wires are drawn (gather_far_gate_sinks).
+set gate_slew_target 70                 ;# ps at SS on the global routes
+set gate_sink_distance 20               ;# um from the gate
+gather_far_gate_sinks ICG* $gate_slew_target $gate_sink_distance
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_route.congestion.rpt
 connect_supplies

@@ -136,3 +136,52 @@ proc report_clock_trees {stage} {
     report_clock_skew -digits 1 >> $out
     report_clock_skew -hold -digits 1 >> $out
 }
+
+# FAR SINKS OF CLOCK GATES
+# The tree builder ends at each clock gate, and the gate drives its own
+# registers without a buffer. Where the placer has left one of them far from
+# its gate, the wire to it can take that net's clock slew over its limit.
+# Every gate whose register clock pins see a slew over slew_target (ps, at the
+# slow corner, on the parasitics of the session) has its registers that lie
+# more than max_distance um away moved beside it, for legalization to place.
+# Wires already drawn on their nets are removed, for the router to draw again.
+# Returns the moved instances.
+proc gather_far_gate_sinks {gate_pattern slew_target max_distance} {
+    set block [ord::get_db_block]
+    set limit [expr {$max_distance * [$block getDbUnitsPerMicron]}]
+    set moved {}
+    foreach gate [$block getInsts] {
+        if {![string match $gate_pattern [[$gate getMaster] getName]]} continue
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set worst 0
+        set sinks {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[[$term getMTerm] getName] ne "CLK" || [string match $gate_pattern [[$inst getMaster] getName]]} continue
+            set slew [get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            lappend sinks $inst
+        }
+        if {$worst <= $slew_target} continue
+        lassign [$gate getLocation] gx gy
+        foreach inst $sinks {
+            lassign [$inst getLocation] x y
+            if {abs($x - $gx) + abs($y - $gy) <= $limit} continue
+            foreach term [$inst getITerms] {
+                set wired [$term getNet]
+                if {$wired ne "NULL" && [$wired getWire] ne "NULL" && ![$wired isSpecial]} {
+                    odb::dbWire_destroy [$wired getWire]
+                }
+            }
+            $inst setLocation $gx $gy
+            $inst setPlacementStatus PLACED
+            lappend moved $inst
+            puts [format "clock: %s (slew %.1f ps on %s) moved %.1f um to its gate %s" [$inst getName] $worst \
+                [$net getName] [expr {(abs($x - $gx) + abs($y - $gy)) / double([$block getDbUnitsPerMicron])}] \
+                [$gate getName]]
+        }
+    }
+    puts "clock: [llength $moved] registers moved beside their clock gates"
+    return $moved
+}
