@@ -61,14 +61,19 @@ handoff: $(HANDOFF_LAYOUTS)
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level
-# (the tile first, since the top's level check needs its run), the top's views
-# on the parasitics of its run, the project's own checks, and the hand-off.
-# It runs outside the landing checks.
+# (the tile's run beside the top's layout, since only the top's level check
+# needs the tile's run), the top's views on the parasitics of its run, the
+# project's own checks, and the hand-off. Each step runs only when every step
+# before it has passed; the first that fails ends the target with a line that
+# names it, and no hand-off folder is built. Within the checks step, every
+# check runs even after another has failed. It runs outside the landing
+# checks.
+SIGNOFF_STEPS := "final-besra_tile views-besra_tile" "-j 2 signoff-besra_tile final-besra_tc" signoff-besra_tc \
+    views-besra_tc checks handoff
+
 signoff:
-	$(MAKE) final-besra_tile views-besra_tile
-	$(MAKE) signoff-besra_tile
-	$(MAKE) final-besra_tc
-	$(MAKE) signoff-besra_tc
-	$(MAKE) views-besra_tc
-	$(MAKE) checks
-	$(MAKE) handoff
+	@for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: step make $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: FAIL at make $$step; the steps after it did not run"; exit 1; }; \
+	done; \
+	echo "signoff: PASS every step ran and passed, and the hand-off folder is built"
