@@ -74,6 +74,16 @@ foreach port [all_inputs] {
 set_input_delay 0 -clock clk_core $data_inputs
 set_output_delay 0 -clock clk_core [all_outputs]
 set_clock_uncertainty 0 [all_clocks]
+# The constraints also set uncertainty between the two clocks (the clock-pin
+# window), which would stand against every port that the check times from
+# clk_core into clk_fabric and back; it goes too.
+foreach from [all_clocks] {
+    foreach to [all_clocks] {
+        if {$from eq $to} continue
+        set_clock_uncertainty -from $from -to $to -setup 0
+        set_clock_uncertainty -from $from -to $to -hold 0
+    }
+}
 unset_timing_derate
 read_spef $spef
 set period [get_property [get_clocks clk_core] period]
