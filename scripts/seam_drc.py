@@ -224,6 +224,11 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
     started = time.time()
+    # The deck resolves a relative report path against the layout's folder,
+    # so every path it gets is absolute.
+    args.build = os.path.abspath(args.build)
+    args.gds = os.path.abspath(args.gds)
+    args.deck = os.path.abspath(args.deck)
     os.makedirs(args.build, exist_ok=True)
 
     layout = db.Layout()
