@@ -40,20 +40,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--columns", type=int, required=True)
     parser.add_argument("--rows", type=int, required=True)
+    parser.add_argument("--map", action="store_true",
+                        help="also print the grid, north row first: how many runs drew each window (9 for 9 or more), '.' for none")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a DRC check")
     args = parser.parse_args()
     union = set()
+    drawn = {}
     for run in args.runs:
         files = sorted(glob.glob(f"{run}/drc/window*.gds"))
         if not files:
             print(f"drc_windows: FAIL {run} holds no window GDS")
             return 1
         windows = {window_of(path, args.columns, args.rows) for path in files}
+        for window in windows:
+            drawn[window] = drawn.get(window, 0) + 1
         union |= windows
         print(f"{run}: {len(files)} window files, {len(windows)} windows")
     total = args.columns * args.rows
     missing = [(c, r) for c in range(args.columns) for r in range(args.rows) if (c, r) not in union]
     print(f"drc_windows: {len(union)} of {total} windows drawn by the union")
+    if args.map:
+        for row in reversed(range(args.rows)):
+            print("".join(str(min(drawn[(c, row)], 9)) if (c, row) in drawn else "." for c in range(args.columns)))
     if missing and len(missing) <= 40:
         print("not drawn: " + " ".join(f"{c},{r}" for c, r in missing))
     return 0
