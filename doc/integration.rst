@@ -10,10 +10,11 @@ registers are given in the Besra-TC interface, and the behaviour in the
 Besra-TC specification.
 
 Unless a figure names another run, layout figures come from the final layouts
-of the whole sign-off runs of the tile and the top (runs 12 and 13 of the run
-table: the tile of commit d636b1c and the top of commit e080fc7, both with the
-RTL of commit 895c719), the project's own checks from those two runs' outputs,
-and pin figures from the top's LEF view and final DEF of those runs.
+of the whole sign-off runs of the tile and the top (runs 14 and 15 of the run
+table: release 1.1, from one ``make signoff`` of a clean checkout of commit
+dfd9e36, with the RTL of commit 895c719), the project's own checks from those
+two runs' outputs, and pin figures from the top's LEF view and final DEF of
+those runs.
 
 Rows of cores
 -------------
@@ -38,9 +39,21 @@ mirrored about the y axis turns its stream around.
   models, so the skew of the chip's clock tree between neighbours counts
   against them.
 
-No DRC run has covered two abutted cores yet, so the spacing of shapes across
-the shared edge is open. The standard-cell rows stop 0.432 um inside the west
-and east edges.
+Only the stream pins reach the west and east edges; the standard-cell rows
+stop 0.432 um inside them. ``make check-seam`` runs the flow's KLayout DRC
+deck over two abutted copies of the final top, in a strip 5 um either side of
+the shared edge, and over each copy alone: the pair adds no marker, and each
+of the 516 shapes on the shared edge (258 pins, each a wire and its pin shape)
+meets exactly its partner over the same span (``runs/release_1_1.rst``).
+
+Rows do not abut north to south. The north edge holds 442 pin shapes and the
+south edge 259, all on M7 over the same span (5.2 to 278.3 um from the west
+edge), so abutted rows would join pins of unrelated nets. Between the south
+edge of one row and the north edge of the next the chip routes to these pins,
+and its own routing sets the width of that channel. The macro itself asks
+only that no shape of the chip come nearer to its north or south edge than
+the kit's M7 end-to-end spacing (0.04 um), apart from the wires that join its
+pins; no shape of the macro lies outside its outline.
 
 Stream pins
 ^^^^^^^^^^^
@@ -135,8 +148,8 @@ arrival of ``clk_fabric`` at its pin within this window of the arrival of
 ======================================= =============
 ``clk_fabric`` against ``clk_core``     Allowed
 ======================================= =============
-later                                   at most 15 ps
-earlier                                 at most 5 ps
+later                                   at most 25 ps
+earlier                                 at most 25 ps
 ======================================= =============
 
 The window holds between the latest arrival at one pin and the earliest at the
@@ -157,8 +170,8 @@ Pin              Layer Offset, um
 
 The insertion delay inside the macro is carried in the Liberty models. The
 flat analysis of the whole macro at SS (``make check-clock-insertion``) gives
-400.7 ps on ``clk_core`` with a skew of 58.6 ps, and 395.0 ps on
-``clk_fabric`` with a skew of 32.8 ps, against limits of 595 ps and 100 ps.
+379.0 ps on ``clk_core`` with a skew of 61.0 ps, and 384.1 ps on
+``clk_fabric`` with a skew of 38.9 ps, against limits of 595 ps and 100 ps.
 
 Both clocks must run during every reset, because the flops are reset through
 their data inputs.
@@ -166,20 +179,27 @@ their data inputs.
 Arrival difference between the clock pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The window comes from the flat timing of the whole macro, the top and the
-eight tiles each with its own parasitics, on the final layouts of runs 12 and
-13 (``make check-flat-timing``). With the pins aligned, the worst slack of
-the paths between the clocks is, in ps:
+The macro's constraints carry the window in both modes, as clock uncertainty
+between the two clocks on top of the specification's margins: setup 30 + 25
+ps into ``clk_core`` and 60 + 25 ps into ``clk_fabric``, hold 8 + 25 ps in
+both directions. Sign-off and the layout's repairs time every path between
+the clocks with it.
+
+The window's reserve comes from the flat timing of the whole macro, the top
+and the eight tiles each with its own parasitics, on the final layouts of
+runs 14 and 15 (``make check-flat-timing``), which takes the window's share
+of the uncertainty out and times the offset itself. With the pins aligned,
+the worst slack of the paths between the clocks is, in ps:
 
 =========== ====== ========== ========== ========== ==========
 Mode        Corner Core to    Core to    Fabric to  Fabric to
                    fabric,    fabric,    core,      core,
                    setup      hold       setup      hold
 =========== ====== ========== ========== ========== ==========
-func        SS          173.0       48.7       83.3       49.8
-func        FF          258.7       23.0      330.4        9.0
-scan_shift  SS         3673.0       48.7     3697.4       49.8
-scan_shift  FF         3758.7       23.0     3830.4        9.0
+func        SS          189.0       91.3       73.2      106.3
+func        FF          257.0       52.4      349.5       43.0
+scan_shift  SS         3689.0       91.3     3730.0      106.3
+scan_shift  FF         3757.0       52.4     3849.5       43.0
 =========== ====== ========== ========== ========== ==========
 
 The two clock pins share no part of the tree inside the macro, so an offset
@@ -187,23 +207,22 @@ between them moves these slacks ps for ps. A later ``clk_fabric`` gives the
 paths from ``clk_core`` into it more setup slack and less hold slack, and does
 the reverse to the paths from ``clk_fabric`` into ``clk_core``.
 
-* ``clk_fabric`` may arrive up to 23.0 ps late. The bound is the hold slack at
-  FF from ``u_control.start_seen`` to the fabric side's ``u_regs.start_toggle``.
-  The setup slack back into ``clk_core``, 83.3 ps at SS, allows more.
-* ``clk_fabric`` may arrive up to 9.0 ps early. The bound is the hold slack at
-  FF from the slice table (``u_regs.slice_table[29]``, on ``clk_fabric``) to
-  the job table that copies it (``u_issue.job_table[29]``, on ``clk_core``).
-  The setup slack into ``clk_fabric``, 173.0 ps at SS, allows more.
+* ``clk_fabric`` may arrive up to 52.4 ps late. The bound is the hold slack at
+  FF from ``u_control.last_core`` to the fabric side's ``u_regs.row_copy``.
+  The setup slack back into ``clk_core``, 73.2 ps at SS
+  (``u_regs.start_toggle`` to ``u_issue.job_table[47]``), allows more.
+* ``clk_fabric`` may arrive up to 43.0 ps early. The bound is the hold slack at
+  FF from the fill port's capture register (``u_fill.capture_data[205]``, on
+  ``clk_fabric``) to its entry store (``u_fill.entry_data[3][205]``, on
+  ``clk_core``). The setup slack into ``clk_fabric``, 189.0 ps at SS, allows
+  more.
 
-Both modes give the same hold slack, and the 5 ns period of ``scan_shift``
-leaves its setup slack far from either bound. The window keeps at least 4 ps
-of each bound in reserve, so that a later layout of the same flow that moves
-these paths by a few ps leaves it as it is, and is rounded down to a multiple
-of 5 ps: 15 ps late and 5 ps early. The early side is narrow; the hold slack
-of the fabric-to-core paths at FF would have to grow for a wider window.
+The window of 25 ps each way keeps 27.4 ps of the late bound and 18.0 ps of
+the early one in reserve, so that a later layout of the same flow that moves
+these paths by a few ps leaves it as it is.
 
 ``make check-flat-timing`` times the macro with the pins aligned and with
-``clk_fabric`` 5 ps early and 15 ps late, as source latency on
+``clk_fabric`` 25 ps early and 25 ps late, as source latency on
 ``clk_fabric`` (make variables ``CHECK_CLOCK_EARLY`` and
 ``CHECK_CLOCK_LATE``). It passes only when every mode and corner passes at
 every offset, with no setup or hold violation anywhere in the macro:
@@ -212,23 +231,19 @@ every offset, with no setup or hold violation anywhere in the macro:
 ``clk_fabric``   Hold, core to   Hold, fabric to Verdict
 offset           fabric, FF      core, FF
 ================ =============== =============== ========
-0                           23.0             9.0 PASS
-5 ps early                  28.0             4.0 PASS
-15 ps late                   8.0            24.0 PASS
-15 ps early                 38.0            -6.0 FAIL
+0                           52.4            43.0 PASS
+25 ps early                 77.4            18.0 PASS
+25 ps late                  27.4            68.0 PASS
 ================ =============== =============== ========
 
 ::
 
-    flat_timing: PASS setup WNS 22.9 ps, hold WNS 4.0 ps over 12 runs at clock offsets 0, -5, 15 ps, 0 failed (1191 s)
+    flat_timing: PASS setup WNS 48.2 ps, hold WNS 6.9 ps over 12 runs at clock offsets 0, -25, 25 ps, 0 failed (1042 s)
 
-The last row comes from the same check with the earlier window, below.
+With a window wider than the layout holds, 45 ps early and 55 ps late, the
+same check fails, as it must::
 
-The same check with the window of the earlier layouts (15 ps early, 20 ps
-late) fails on these layouts, as it must: at 15 ps early the hold slack from
-``u_regs.slice_table[29]`` to ``u_issue.job_table[29]`` at FF is -6.0 ps::
-
-    flat_timing: FAIL setup WNS 22.9 ps, hold WNS -6.0 ps over 12 runs at clock offsets 0, -15, 20 ps, 2 failed (2754 s)
+    flat_timing: FAIL setup WNS 18.2 ps, hold WNS -2.6 ps over 12 runs at clock offsets 0, -45, 55 ps, 4 failed (900 s)
 
 The check prints the window that the aligned runs allow before any margin,
 so a new layout shows at once whether these figures still hold.
@@ -310,7 +325,7 @@ All scan ports are on the north edge. In the ``scan_shift`` mode both clocks
 run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. Each tile
 chain holds 955 flops, and the top's chains 1,490 or 1,491, except chain 39
 with 430, 41,423 scan flops in all. ``make check-scan-shift`` on the final
-netlists of runs 12 and 13 shifts every chain with 0 wrong bits (40 of 40
+netlists of runs 14 and 15 shifts every chain with 0 wrong bits (40 of 40
 chains, 41,423 of 41,423 flops). The top's chains are stitched again after
 its clock tree is built, along the tree; each chain keeps its length and its
 ports. The kit's scan flops have only
@@ -345,8 +360,8 @@ neighbour's, and a chip grid on M9 itself could not line up with every core.
 
 The macro holds its static IR drop within 3% of the supply from those pins
 (1% inside a tile and 2% in the top), taking each bank as 2 mW, an estimate.
-``make check-ir-drop`` on the sign-off runs gives 1.125% on VDD and 1.256% on
-VSS (1.182% in the top and 0.074% in the tile). The drop of the chip's own
+``make check-ir-drop`` on the sign-off runs gives 1.195% on VDD and 1.267% on
+VSS (1.192% in the top and 0.074% in the tile). The drop of the chip's own
 grid adds to it.
 
 The power of one core at TT:
@@ -354,23 +369,23 @@ The power of one core at TT:
 =============================================== ============= ==========================
 Load                                            Power         Run
 =============================================== ============= ==========================
-full load, mean over the bench's workload run   83.3 mW       whole sign-off run of the
-                                                              final top (run 13)
-full load, standard cells, 384 cycles at one    122.4 mW      ``make check-idle-power``
-vector per cycle                                              on runs 12 and 13
-parked, standard cells, clocks running, no      5.61 mW       ``make check-idle-power``
-stream or fill                                  (4.6%)        on runs 12 and 13
+full load, mean over the bench's workload run   83.5 mW       whole sign-off run of the
+                                                              final top (run 15)
+full load, standard cells, 384 cycles at one    123.0 mW      ``make check-idle-power``
+vector per cycle                                              on runs 14 and 15
+parked, standard cells, clocks running, no      5.45 mW       ``make check-idle-power``
+stream or fill                                  (4.4%)        on runs 14 and 15
 =============================================== ============= ==========================
 
 The sign-off figure averages the whole workload run (``test=workload``), with
 each tile counted at the 3.524 mW of the tile's own run and the banks at what
 their model states. The idle check counts the standard cells of the top and
 of every tile flat, over one window of 384 cycles in which a vector enters
-every cycle and another with no stream or fill, so parked cores draw 4.6% of
+every cycle and another with no stream or fill, so parked cores draw 4.4% of
 full load in their standard cells. It puts 22.6 mW in the banks in both
 windows. Bank power rests on the abstract ``fakeram_256x64`` model and is an
-estimate. At 83.3 mW a core, 1,024 cores draw 85.3 W at TT; at the idle
-check's full load with the banks, 145 mW a core, 148 W. No figure is on
+estimate. At 83.5 mW a core, 1,024 cores draw 85.5 W at TT; at the idle
+check's full load with the banks, 146 mW a core, 149 W. No figure is on
 record for SS or FF.
 
 Hand-off folder
@@ -381,8 +396,8 @@ sign-off runs of one commit, and writes ``SHA256SUMS`` over every
 file. It fails when an input is missing, when the tile cell in the macro's GDS
 is empty, or when a hand-off SDC gives other port slacks than the project's
 constraints. The folder on record comes from the layouts and whole runs of
-runs 12 and 13, built in the checkout at commit 1e0c04c (the top's layout from
-the ECO of commit e080fc7): the tile cell in the macro's GDS holds 9,463,008
+runs 14 and 15 (release 1.1), built in the clean checkout of commit dfd9e36
+brought to commit f6375fd: the tile cell in the macro's GDS holds 9,463,008
 shapes, and the two hand-off SDCs give the project's port slacks at SS on all
 4,924 of them within 0.000 ps::
 
@@ -399,9 +414,8 @@ File                            What it is for                                 M
                                 and VSS pin shapes on M9
 ``besra_tc/besra_tc_ss.lib``    port timing and the macro's area at SS         the top's views stage on the sign-off
 ``besra_tc/besra_tc_tt.lib``    (0.63 V, 100 C), TT and FF. Held to the routed parasitics of its corner; held to the
-``besra_tc/besra_tc_ff.lib``    top within 10 ps on every port but the setup   routed top by ``make check-liberty-ports``,
-                                of ``axi_araddr[8]`` to ``[11]``, where the    which fails on those 12 figures
-                                views are 12.4 to 14.8 ps pessimistic (open)
+``besra_tc/besra_tc_ff.lib``    top within 10 ps on every port (largest        routed top by ``make check-liberty-ports``
+                                difference 1.3 ps)
 ``besra_tc/besra_tc.v``         the routed netlist, scan chains stitched       the top's whole sign-off run
 ``besra_tc/besra_tc_SS.spef``   parasitics of the routed top at SS, TT and FF; the top's whole sign-off run
 ``besra_tc/besra_tc_TT.spef``   the kit has one set of RC rules for every

@@ -20,8 +20,10 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 9     besra_tc   global route     +37.2   0        n/a     0        n/a   n/a      n/a       besra_tc_route.rst
 10    besra_tc   sign-off, routed +96.6   0        +5.7    0        1     52,219   8,481.8   besra_tc_route.rst
 11    besra_tc   sign-off, final  +86.8   0        +5.6    0        1     52,404   8,500.7   closure.rst
-12    besra_tile sign-off, final  +86.7   0        +9.6    0        0     17,088   2,834.6   besra_tile_signoff.txt
-13    besra_tc   sign-off, final  +29.7   0        +6.7    0        0     44,962   7,710.0   besra_tc_signoff.txt
+12    besra_tile sign-off, final  +86.7   0        +9.6    0        0     17,088   2,834.6   closure.rst
+13    besra_tc   sign-off, final  +29.7   0        +6.7    0        0     44,962   7,710.0   closure.rst
+14    besra_tile sign-off, final  +86.7   0        +9.6    0        0     17,088   2,834.6   besra_tile_signoff.txt
+15    besra_tc   sign-off, final  +48.2   0        +6.9    0        0     45,368   7,830.9   besra_tc_signoff.txt
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -35,5 +37,8 @@ commit 895c719. Row 12 is the tile's whole run from a clean checkout of
 commit d636b1c with an empty build folder (``make signoff``), and row 13 the
 top's whole run on the final top of that checkout brought to commit be6a9bf
 (ECO of commit e080fc7), both with the RTL of commit 895c719; ``closure.rst``
-tells how the two came about. Timing from row 8 on is with propagated clocks
-and extracted parasitics.
+tells how the two came about; their console excerpts were replaced by those
+of rows 14 and 15. Rows 14 and 15 are release 1.1: one ``make signoff`` from
+a clean checkout of commit dfd9e36 with an empty build folder, both whole runs
+with the RTL of commit 895c719 (``release_run.txt``, ``release_1_1.rst``).
+Timing from row 8 on is with propagated clocks and extracted parasitics.

@@ -12,7 +12,8 @@ A clean checkout of commit d636b1c with an empty build folder ran
 ``make signoff FLOW_THREADS=8``: both levels from RTL to GDS, then the
 sign-off command at each level.
 
-* The tile gave SIGNOFF PASS, 27 checks passed (``runs/besra_tile_signoff.txt``).
+* The tile gave SIGNOFF PASS, 27 checks passed (``runs/besra_tile_signoff.txt``
+  as of commit 48163ee).
 * The top gave SIGNOFF FAIL on three checks: ``electrical``, with two pins
   over the 320 ps slew limit at SS (``output1116/A`` 376 ps,
   ``output944/A`` 329 ps, the east pins' buffers of two stream pass wires);
@@ -239,4 +240,4 @@ Run 11
 Run 11 was the earlier top's whole run (flow of commit 3a142bc): SIGNOFF
 OPEN with DRC the only open check, 29 checks passing, setup +86.8 ps and hold
 +5.6 ps. Its console excerpt is ``runs/besra_tc_signoff.txt`` as of commit
-10709a9; that file now holds run 13.
+10709a9; run 13's is that file as of commit 48163ee, and it now holds run 15.
