@@ -38,7 +38,7 @@ endef
 # SYNTHESIS
 # $(call synthesis,LEVEL,RTL,BLACKBOXES,MACRO_LIBS)
 define synthesis
-$(eval $(call stamp,$(BUILD)/$(1)/synth/inputs.sha,$(2) flow/$(1)/func.sdc flow/$(1)/ports.sdc tools/synth.tcl $(4)))
+$(eval $(call stamp,$(BUILD)/$(1)/synth/inputs.sha,$(2) flow/$(1)/func.sdc flow/$(1)/ports.sdc $(wildcard flow/$(1)/band_inputs.tcl) tools/synth.tcl $(4)))
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	@mkdir -p $(BUILD)/$(1)/logs
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(FLOW_THREADS) SYNTH_CACHE=$(BUILD)/liberty_cache \
@@ -100,7 +100,8 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
 
 $(eval $(call synthesis,besra_tile,$(TILE_RTL),,))
-$(eval $(call layout,besra_tile,$(BUILD)/besra_tile/synth/synth.v,flow/lib/scan_order.tcl flow/lib/scan_ports.tcl))
+$(eval $(call layout,besra_tile,$(BUILD)/besra_tile/synth/synth.v,flow/lib/scan_order.tcl flow/lib/scan_ports.tcl flow/lib/scan_tree.tcl flow/lib/nets.tcl flow/lib/stream.tcl flow/lib/hold.tcl \
+    flow/besra_tile/band_inputs.tcl))
 TILE_NETLIST := $(BUILD)/besra_tile/synth/synth.v
 $(eval $(call later_stage,besra_tile,4_cts,3_place,flow/besra_tile/cts.tcl,$(TILE_NETLIST)))
 $(eval $(call later_stage,besra_tile,5_route,4_cts,flow/besra_tile/route.tcl,$(TILE_NETLIST)))
