@@ -5,7 +5,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt -verbose
+# The rows under the north edge hold the fill and AXI4-Lite port registers
+# and their hold padding, and the tracks down from the edge pins cross them.
+# There the global route can end with a gcell edge or two one track over its
+# vertical capacity (two at y = 207 um on one layout), which the detailed
+# router resolves as it does the edges that the incremental route below
+# leaves; sign-off's DRC judges the result.
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build_dir/reports/6_route.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
 # Wires whose slew is over the limit are split twice over. The test controls
@@ -14,7 +20,9 @@ global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt -
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_by_cost $hold_delay_cells $hold_margin $setup_margin
+repair_timing -hold -hold_missed_only -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+trim_hold_cells $hold_delay_cells $hold_margin $setup_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]

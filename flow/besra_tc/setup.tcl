@@ -9,6 +9,7 @@ source $level_dir/../lib/corners.tcl
 source $level_dir/../lib/clock.tcl
 source $level_dir/../lib/rows.tcl
 source $level_dir/../lib/nets.tcl
+source $level_dir/../lib/hold.tcl
 
 # DESIGN
 set design besra_tc
@@ -77,8 +78,22 @@ set hold_buffer_percent 40             ;# the shift paths between gated branches
 set scan_order_step 10                 ;# ps, at FF
 # Hold repair alone may take the kit's delay cells, which the flow otherwise
 # bars with the other small cells. One HB4xp67 gives about 30 ps at FF, as
-# much as three BUFx2, in the area of a BUFx4.
+# much as three BUFx2, in the area of a BUFx4. They are tried smallest first
+# at each end that misses (repair_hold_by_cost), so that no end buys much
+# more margin at FF than it needs, and pays for it at SS; the tool's own
+# hold repair then takes what is left.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The repair by cost takes the ends behind the ports too: one delay cell an
+# end, stepped up to the need, against about two buffers an end from the
+# tool's repair (1,689 cells for 803 ends at the clock tree on one layout).
+set hold_cost_ports 1
+# The tool's hold repair adds only what ends that miss need
+# (-hold_missed_only). Without it, once the repair by cost has left no end
+# under the margin, it pads every end that meets hold narrowly against
+# coupling, which no limit of the specification asks for: 1,710 cells on
+# the global routes of one layout. Its cells are not trimmed either (hold_trim
+# 0): cells cut to the margin at one stage were padded again at the next.
+set hold_trim 0
 
 # ROUTE AND FILL
 set route_time_limit 3000              ;# s

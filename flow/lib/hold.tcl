@@ -1,0 +1,185 @@
+# HOLD REPAIR BY COST
+# A delay cell added for hold costs its delay at SS on the same path, where it
+# eats setup slack, and gives its delay at FF, where hold misses. The kit's
+# delay cells in the base flavour have nearly one ratio of the two (1.80 to
+# 1.86 at a typical slew and load), so the cost at SS follows the margin that
+# is bought at FF, and what is wasted is the margin bought beyond the need.
+#
+# The ends that miss the hold margin are taken a net at a time. Those of one
+# net that still miss share one delay cell on their own input pins, so that no
+# other load of the net is slowed: a single end gets it beside its pin, several
+# get it beside the net's driver, where the shared wire keeps its length. The
+# smallest cell of the ladder comes first, and steps up while the first of
+# those ends still misses and every one keeps its setup slack above the setup
+# margin; a step that breaks setup is taken back. An end without room in its
+# setup slack for the smallest cell gets none. Ends that still miss after the
+# last round are left to the tool's own hold repair, which runs after this
+# one, and the cells that the tool adds are then trimmed (trim_hold_cells).
+#
+# Cells added here are named hold_cost and a number, so that their count can
+# be told from that of the tool's repair. A cell whose output slew passes
+# hold_cell_slew (ps, at the worst corner) is also stepped up, since the small
+# delay cells drive little; a shared one drives the whole net.
+set hold_cell_slew 200
+
+# Ends that miss hold by the margin, as {pin slack} with the worst first.
+# Ports are left out, and so are ends whose worst path starts at an input
+# port: the specification fixes the ports' minimum input delay at 0 ns, and
+# their padding stays with the tool's repair, as before.
+proc hold_missing_ends {margin {ports 0}} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        if {[catch {get_property $pin is_port} is_port] || $is_port} continue
+        set start [get_full_name [get_property $path startpoint]]
+        if {!$ports && [string first / $start] < 0 && [llength [get_ports -quiet $start]]} continue
+        lappend ends [list $pin [get_property $path slack]]
+    }
+    return $ends
+}
+
+# The centre of a pin's shapes, in um; the cell's origin where it has none.
+# A bank's pin lies far from its origin, on its pin edge.
+proc pin_location {pin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set term [$inst findITerm [get_property $pin name]]
+    lassign [expr {$term eq "NULL" ? {0 0 0} : [$term getAvgXY]}] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
+    list [expr {double($x) / $units}] [expr {double($y) / $units}]
+}
+
+# Where a delay cell for the given end pins goes: beside the one pin, or, for
+# pins that share a net, beside the net's driving cell, so that the shared
+# wire keeps its length; beside the first pin where a port drives the net.
+proc hold_cell_location {pins} {
+    if {[llength $pins] == 1} {
+        return [pin_location [lindex $pins 0]]
+    }
+    set block [ord::get_db_block]
+    set net [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$driver eq ""} {
+        return [pin_location [lindex $pins 0]]
+    }
+    set units [$block getDbUnitsPerMicron]
+    lassign [$driver getLocation] x y
+    list [expr {double($x) / $units}] [expr {double($y) / $units}]
+}
+
+proc pins_slack {names property reduce} {
+    tcl::mathfunc::$reduce {*}[lmap name $names { get_property [get_pins $name] $property }]
+}
+
+# The ends that miss are taken a net at a time: those of one net that still
+# miss and have setup room share one cell, which is stepped up until the
+# first of them meets the margin; the rest get more in the next round.
+proc repair_hold_by_cost {ladder hold_margin setup_margin {rounds 4}} {
+    set ports [expr {[info exists ::hold_cost_ports] ? $::hold_cost_ports : 0}]
+    set added 0
+    set skipped 0
+    set stepped 0
+    set shared 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [hold_missing_ends $hold_margin $ports]
+        if {![llength $ends]} break
+        set by_net [dict create]
+        foreach end $ends {
+            lassign $end pin
+            dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+        }
+        set round_added 0
+        dict for {net names} $by_net {
+            set names [lmap name $names {
+                set pin [get_pins $name]
+                if {[get_property $pin slack_min] >= $hold_margin} continue
+                if {[get_property $pin slack_max] < $setup_margin} {
+                    incr skipped
+                    continue
+                }
+                set name
+            }]
+            if {![llength $names]} continue
+            set pins [lmap name $names { get_pins $name }]
+            set new [insert_buffer -load_pins $pins -buffer_cell [lindex $ladder 0] \
+                -location [hold_cell_location $pins] -buffer_name hold_cost -net_name hold_cost]
+            set inst [get_full_name $new]
+            incr added
+            incr round_added
+            if {[llength $names] > 1} {
+                incr shared
+            }
+            set step 0
+            while {1} {
+                if {[pins_slack $names slack_max min] < $setup_margin} {
+                    if {$step > 0} {
+                        incr step -1
+                        replace_cell [get_cells $inst] [lindex $ladder $step]
+                    }
+                    break
+                }
+                if {$step == [llength $ladder] - 1} break
+                if {[pins_slack $names slack_min max] >= $hold_margin
+                    && [get_property [get_pins $inst/Y] slew_max] <= $::hold_cell_slew} break
+                incr step
+                incr stepped
+                replace_cell [get_cells $inst] [lindex $ladder $step]
+            }
+        }
+        puts "hold: round $round, [llength $ends] ends under $hold_margin ps on [dict size $by_net] nets, $round_added delay cells added"
+    }
+    set left [llength [hold_missing_ends $hold_margin $ports]]
+    puts "hold: $added delay cells added by cost ($shared shared by several ends), $stepped steps up the ladder, $skipped ends without setup room, $left ends still under $hold_margin ps"
+    return $added
+}
+
+# TRIM OF THE TOOL'S HOLD CELLS
+# The tool's hold repair picks one buffer or delay cell for a miss, often more
+# than the miss needs. Each cell that it added (named hold and a number) with
+# few loads is tried in the ladder's cells, smallest first, and keeps the
+# first one under which no path through it misses the hold margin; where none
+# serves, it keeps its own. A delay cell of the ladder leaks a third or less of
+# a buffer of the same delay in the base flavour.
+proc trim_hold_cells {ladder hold_margin setup_margin {max_fanout 2}} {
+    if {[info exists ::hold_trim] && !$::hold_trim} {
+        puts "hold: trim of the tool's hold cells left out"
+        return
+    }
+    set trimmed 0
+    set kept 0
+    set pattern {^hold[0-9]+$}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp $pattern $name]} continue
+        set master [[$inst getMaster] getName]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads [llength [lmap term [[$output getNet] getITerms] { if {![$term isInputSignal]} continue; set term }]]
+        if {$loads > $max_fanout} {
+            incr kept
+            continue
+        }
+        set cell [get_cells $name]
+        set pin [get_pins $name/Y]
+        set done 0
+        foreach candidate $ladder {
+            if {$candidate eq $master} break
+            replace_cell $cell $candidate
+            if {[get_property $pin slack_min] >= $hold_margin && [get_property $pin slack_max] >= $setup_margin} {
+                set done 1
+                break
+            }
+        }
+        if {$done} {
+            incr trimmed
+        } else {
+            replace_cell $cell $master
+            incr kept
+        }
+    }
+    puts "hold: $trimmed of the tool's hold cells trimmed to a smaller or delay cell, $kept kept"
+}
