@@ -21,6 +21,18 @@ connect_supplies
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# SCAN CHAINS ALONG THE TREE
+# Stitched at placement by location and clock gate, 176 of the released
+# tile's 1,228 hold buffers padded shift paths between flops of different
+# gates. The four chains are stitched again in the order of a walk down the
+# tree, keeping their ends, port wiring and lengths.
+estimate_parasitics -placement
+set scan_ins {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend scan_ins "scan_in\[$chain\]"
+}
+restitch_chains_by_tree $scan_ins FF $scan_order_step
+
 # REPAIR
 # Test pins are freed for the repairs, so that the shift paths through every
 # scan input get hold padding too; sign-off times shift in its own mode.
@@ -28,7 +40,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15
+unset_dont_use [get_lib_cells $hold_ladder]
+repair_hold_by_cost $hold_ladder 12 15
 repair_timing -hold -hold_margin 12
+trim_hold_cells $hold_ladder 12 15
+set_dont_use [get_lib_cells $hold_ladder]
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -20,7 +20,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
+unset_dont_use [get_lib_cells $hold_ladder]
+repair_hold_by_cost $hold_ladder 10 10
 repair_timing -hold -hold_margin 10
+trim_hold_cells $hold_ladder 10 10
+set_dont_use [get_lib_cells $hold_ladder]
 detailed_placement
 global_route -end_incremental
 connect_supplies

@@ -1,6 +1,10 @@
 set level_dir [file dirname [file normalize [info script]]]
 source $level_dir/../lib/kit.tcl
 source $level_dir/../lib/scan.tcl
+source $level_dir/../lib/scan_tree.tcl
+source $level_dir/../lib/nets.tcl
+source $level_dir/../lib/stream.tcl
+source $level_dir/../lib/hold.tcl
 source $level_dir/../lib/report.tcl
 source $level_dir/../lib/pins.tcl
 
@@ -30,3 +34,18 @@ set strap_layer M5
 
 # SCAN
 set chain_count 4
+# After the tree is built the chains are stitched again along it, latest
+# flops first in steps of this many ps at FF, and the nearest next within a
+# step (as at the top).
+set scan_order_step 10
+
+# HOLD REPAIR
+# Hold is repaired with the kit's delay cells in the base flavour, smallest
+# first (repair_hold_by_cost); the flow otherwise bars them with the other
+# small cells.
+set hold_ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The ends behind the band inputs are left to the tool's repair, whose cells
+# are then trimmed to the ladder's smallest that serves: 290 hold cells on the
+# routed tile, against 461 with those ends taken by cost and no trim.
+set hold_cost_ports 0
+set hold_trim 1

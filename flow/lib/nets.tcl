@@ -1,5 +1,5 @@
-# Removes a net that drives nothing, with the buffers and ties that drive it
-# alone, back to the first cell that has other loads.
+# Removes a net that drives nothing, with the buffers, inverters and ties that
+# drive it alone, back to the first cell that has other loads.
 proc remove_unloaded_net {net} {
     set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
     if {[llength $loads] || [llength [$net getBTerms]]} {
@@ -7,7 +7,7 @@ proc remove_unloaded_net {net} {
     }
     set driver [net_driver $net]
     odb::dbNet_destroy $net
-    if {$driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
         return 1
     }
     set input [$driver findITerm A]

@@ -138,8 +138,9 @@ proc tree_order {node x y step} {
     }
     list $flops $x $y
 }
-# Flops of a chain in stitched order, through any buffers between a flop and
-# the next one's scan input.
+# Flops of a chain in stitched order, through any buffers and inverters
+# between a flop and the next one's scan input (repair may put an inverter
+# pair behind an output that the next scan input shares with logic).
 proc chain_flops {scan_in} {
     set flops {}
     set inst [next_scan_flop [port_net $scan_in]]
@@ -162,7 +163,7 @@ proc next_scan_flop {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[string match BUF* $master]} {
+            } elseif {[regexp {^(BUF|INV)} $master]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
