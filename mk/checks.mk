@@ -16,7 +16,7 @@ CHECK_MODEL_LIBS := $(foreach flavour,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SEQ_$(f
     $(foreach group,SIMPLE AO OA,$(CHECK_NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_211120.lib.gz))
 CHECK_BANK_MODEL := tb/models/fakeram_256x64.v
 
-PROJECT_CHECKS := flat-timing clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift seam seam-fault
+PROJECT_CHECKS := flat-timing tile-inputs clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift seam seam-fault
 
 .PHONY: checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -39,6 +39,26 @@ check-flat-timing:
 	$(call check_log,flat_timing,FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) FLAT_BUILD=$(CHECKS_BUILD)/flat_timing \
 	    FLAT_JOBS=$(CHECK_THREADS) FLAT_CLOCK_OFFSETS="0 -$(CHECK_CLOCK_EARLY) $(CHECK_CLOCK_LATE)" \
 	    sta -no_splash -exit scripts/flat_timing.tcl)
+
+# BAND INPUTS OF THE TILES
+# The tile's minimum input delays hold only while the top delivers its band
+# inputs no earlier than they say, with the margin of band_inputs.tcl.
+# check-tile-inputs-fault claims 20 ps more for every group, and passes only
+# when the check then fails.
+TILE_INPUT_CHECK = FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) TILE_INPUTS=flow/besra_tile/band_inputs.tcl \
+    sta -no_splash -threads 1 -exit scripts/tile_input_arrival.tcl
+
+check-tile-inputs:
+	$(call check_log,tile_input_arrival,FLAT_BUILD=$(CHECKS_BUILD)/tile_inputs $(TILE_INPUT_CHECK))
+
+check-tile-inputs-fault:
+	@mkdir -p $(CHECKS_BUILD)
+	@FLAT_BUILD=$(CHECKS_BUILD)/tile_inputs_fault TILE_INPUT_CLAIM_PS=20 $(TILE_INPUT_CHECK) > $(CHECKS_BUILD)/tile_inputs_fault.log 2>&1; \
+	    status=$$?; grep -v '^Warning' $(CHECKS_BUILD)/tile_inputs_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q '^tile_input_arrival: FAIL .* groups arrive earlier' $(CHECKS_BUILD)/tile_inputs_fault.log; then \
+	        echo "tile_inputs_fault: PASS the check fails with 20 ps more claimed"; \
+	    else echo "tile_inputs_fault: FAIL the check did not fail with 20 ps more claimed"; exit 1; fi
+.PHONY: check-tile-inputs-fault
 
 check-clock-insertion:
 	$(call check_log,clock_insertion,FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) \

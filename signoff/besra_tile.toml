@@ -25,6 +25,34 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# BAND INPUTS
+# Their minimum input delays are the earliest arrivals that the top's routed
+# timing gives at FF, less 8 ps (flow/besra_tile/ports.sdc); the maxima are
+# those of every port.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.024, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "vec_*"
+input_ns = [0.021, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "load_*"
+input_ns = [0.006, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "hold"
+input_ns = [0.103, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.5]

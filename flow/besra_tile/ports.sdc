@@ -21,7 +21,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set tile_inputs [get_ports {rst_n vec_* load_* hold}]
 set_input_delay {*}$core -max 500 $tile_inputs
-set_input_delay {*}$core -min 0 $tile_inputs
+# EARLIEST ARRIVAL OF THE BAND INPUTS
+# The minimum input delays follow the top's routed timing at FF, less a
+# margin (band_inputs.tcl): 24 ps for rst_n, 21 for vec_*, 6 for load_* and
+# 103 for hold.
+source [file join [file dirname [info script]] band_inputs.tcl]
+foreach pattern [dict keys $tile_input_earliest] {
+    set_input_delay {*}$core -min [tile_input_min $pattern] [get_ports $pattern]
+}
 set tile_outputs [get_ports {sum_*}]
 set_output_delay {*}$core -max 500 $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs
