@@ -3,7 +3,9 @@
 Reads the final DEF and the macro LEFs (for pin directions); with --liberty,
 also the cells' area and leakage from the typical Liberty, for the level's
 standard cells and for the hold buffers alone. A buffer is a hold buffer when
-its instance name is --prefix and a number, as the flow's hold repair names them.
+its instance name is one of the --prefix names and a number, as the flow's hold
+repairs name them: hold for the tool's repair, hold_cost for the flow's repair
+by cost (flow/lib/hold.tcl).
 """
 import argparse
 import collections
@@ -93,9 +95,12 @@ class Netlist:
         self.driver = {}
         self.loads = collections.defaultdict(list)
         self.pin_net = {}
+        self.inst_pins = collections.defaultdict(list)
+        self.macros = set(master for (master, _pin) in directions)
         for net, pins in nets.items():
             for inst, pin in pins:
                 self.pin_net[(inst, pin)] = net
+                self.inst_pins[inst].append(pin)
                 if self.is_output(inst, pin):
                     self.driver[net] = (inst, pin)
                 else:
@@ -115,7 +120,7 @@ class Netlist:
         return self.components.get(inst, "PORT")
 
     def is_macro(self, inst):
-        return any(key[0] == self.master(inst) for key in self.directions)
+        return self.master(inst) in self.macros
 
     def is_buffer(self, inst):
         return re.match(r"(BUF|HB|INV)", self.master(inst)) is not None
@@ -155,8 +160,12 @@ class Netlist:
         return None, gate, leaf
 
 
-def classify(netlist, hold_prefix):
-    pattern = re.compile(re.escape(hold_prefix) + r"\d+$")
+def hold_pattern(prefixes):
+    return re.compile("(?:" + "|".join(re.escape(prefix) for prefix in prefixes) + r")\d+$")
+
+
+def classify(netlist, hold_prefixes):
+    pattern = hold_pattern(hold_prefixes)
     is_hold = lambda inst: pattern.match(inst) is not None
     holds = [name for name in netlist.components if is_hold(name)]
     counts = collections.Counter()
@@ -220,11 +229,87 @@ def kind_of(netlist, driver, sinks):
     return " + ".join(sorted(kinds)) if kinds else "no load"
 
 
+# PATH ENDS
+# The classes above name the cells on either side of a hold buffer, so one
+# path padded at its start and another padded at its end fall into different
+# classes. The classes by path ends follow the padded net through logic, to
+# the registers, banks, tiles and ports where the paths start and end, so that
+# they do not depend on where along a path the repair put its cells.
+SEQUENTIAL = ("SDF", "DFF", "ICG", "DHL", "DLL", "ASYNC")
+CONE_LIMIT = 20000
+
+
+def is_sequential(netlist, inst):
+    return inst == "PIN" or netlist.is_macro(inst) or netlist.master(inst).startswith(SEQUENTIAL)
+
+
+def point_kind(netlist, inst, pin, side):
+    if inst == "PIN":
+        return "port"
+    if netlist.is_macro(inst):
+        return "tile" if netlist.master(inst).startswith("besra_tile") else "bank"
+    if side == "end" and pin == "SI":
+        return "scan input"
+    if netlist.master(inst).startswith("ICG"):
+        return "clock gate"
+    return "register"
+
+
+def path_ends(netlist, start_net, side):
+    """Kinds of the points where the paths through start_net begin (side
+    'start', walking back) or end (side 'end', walking forward)."""
+    kinds = set()
+    seen = set()
+    frontier = [start_net]
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if len(seen) > CONE_LIMIT:
+            kinds.add("cone over the limit")
+            break
+        if side == "start":
+            driver = netlist.driver.get(net)
+            if driver is None:
+                kinds.add("undriven")
+                continue
+            inst, pin = driver
+            if is_sequential(netlist, inst):
+                kinds.add(point_kind(netlist, inst, pin, side))
+                continue
+            for other in netlist.inst_pins[inst]:
+                if other in CLOCK_PINS or netlist.is_output(inst, other):
+                    continue
+                frontier.append(netlist.pin_net[(inst, other)])
+        else:
+            for inst, pin in netlist.loads[net]:
+                if is_sequential(netlist, inst):
+                    kinds.add(point_kind(netlist, inst, pin, side))
+                    continue
+                for other in netlist.inst_pins[inst]:
+                    if netlist.is_output(inst, other):
+                        frontier.append(netlist.pin_net[(inst, other)])
+    return kinds
+
+
+def classify_by_path(netlist, hold_prefixes):
+    pattern = hold_pattern(hold_prefixes)
+    counts = collections.Counter()
+    for hold in netlist.components:
+        if not pattern.match(hold):
+            continue
+        starts = path_ends(netlist, netlist.pin_net[(hold, "A")], "start")
+        ends = path_ends(netlist, netlist.pin_net[(hold, "Y")], "end")
+        counts[f"{'+'.join(sorted(starts))} to {'+'.join(sorted(ends))}"] += 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
-    parser.add_argument("--prefix", default="hold")
+    parser.add_argument("--prefix", nargs="+", default=["hold", "hold_cost"])
     parser.add_argument("--liberty", nargs="*", default=[],
                         help="typical Liberty files of the cells, for area and leakage")
     args = parser.parse_args()
@@ -240,6 +325,10 @@ def main():
     print(f"{'all':48s} {total:8d}")
     for kind, (driver, sinks) in examples.items():
         print(f"example {kind}: {driver} -> {sinks}")
+    print()
+    print(f"{'path ends (through logic)':48s} {'buffers':>8s} {'share':>7s}")
+    for kind, count in classify_by_path(netlist, args.prefix).most_common():
+        print(f"{kind:48s} {count:8d} {100.0 * count / total:6.1f}%")
     if args.liberty:
         library = read_liberty(args.liberty)
         macros = set(master for (master, _pin) in netlist.directions)
@@ -251,7 +340,7 @@ def main():
                 print(f"hold_buffers: FAIL, no Liberty cell {master} (instance {name})")
                 return 1
             groups["standard cells"].append(master)
-            if re.match(re.escape(args.prefix) + r"\d+$", name):
+            if hold_pattern(args.prefix).match(name):
                 groups["hold buffers"].append(master)
         print(f"{'cells, without fill, decap and tap cells':48s} {'cells':>8s} {'area um2':>10s} {'leakage uW':>11s}")
         for group, masters in groups.items():
