@@ -31,6 +31,7 @@ endef
 define laypnr_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	cd $(CURDIR) && $(5) FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(4) FLOW_THREADS=$(FLOW_THREADS) FLOW_TILE_VIEWS=$(TILE_VIEWS) \
+	    FLOW_HOLD_REPAIR=$(HOLD_REPAIR) \
 	    laypnr -exit $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 	@grep -h '^stage\|^setup\|^hold\|^cells' $(BUILD)/$(1)/reports/$(2).summary.txt 2>/dev/null || true
 endef
@@ -87,6 +88,8 @@ endef
 # One session a corner, from the final database, with laypnr's timer set as
 # the sign-off timer times (tools/views_timer.tcl).
 VIEW_TIMER := tools/views_timer.tcl
+# Options of the router's own hold repair (hold_repair.tcl).
+HOLD_REPAIR := tools/hold_repair.tcl
 # $(call views,LEVEL,FINAL,NETLIST)
 define views
 $(eval $(call stamp,$(BUILD)/$(1)/views.sha,$(BUILD)/$(1)/$(2).odb $$($(1)_SETTINGS) flow/$(1)/views.tcl $(VIEW_TIMER)))
