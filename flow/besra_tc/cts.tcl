@@ -52,7 +52,7 @@ report_clock_trees 5_cts
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_hold_by_cost $hold_delay_cells $hold_margin $setup_margin
-repair_timing -hold -hold_missed_only -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold {*}$hold_repair_args -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 trim_hold_cells $hold_delay_cells $hold_margin $setup_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement

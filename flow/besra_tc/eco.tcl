@@ -70,7 +70,7 @@ global_route -end_incremental
 detailed_route -droute_time_limit $eco_route_time_limit
 
 repair_routed_timing -rounds $eco_rounds -skip_design -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -hold_args [list -hold_missed_only] \
+    -hold_args $hold_repair_args \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -droute_time_limit $eco_route_time_limit]
 filler_placement $fill_cells

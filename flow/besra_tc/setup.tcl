@@ -87,13 +87,18 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # end, stepped up to the need, against about two buffers an end from the
 # tool's repair (1,689 cells for 803 ends at the clock tree on one layout).
 set hold_cost_ports 1
-# The tool's hold repair adds only what ends that miss need
-# (-hold_missed_only). Without it, once the repair by cost has left no end
-# under the margin, it pads every end that meets hold narrowly against
-# coupling, which no limit of the specification asks for: 1,710 cells on
-# the global routes of one layout. Its cells are not trimmed either (hold_trim
-# 0): cells cut to the margin at one stage were padded again at the next.
+# The router's own hold repair takes the options named by FLOW_HOLD_REPAIR,
+# which keep it to the ends that still miss (see the tools' list): without
+# them, once the repair by cost has left no end under the margin, it pads
+# every end that meets hold narrowly against coupling, which no limit of the
+# specification asks for (1,710 cells on the global routes of one layout).
+# Its cells are not trimmed either (hold_trim 0): cells cut to the margin at
+# one stage were padded again at the next.
 set hold_trim 0
+if {![info exists ::env(FLOW_HOLD_REPAIR)] || ![file readable $::env(FLOW_HOLD_REPAIR)]} {
+    error "setup: FLOW_HOLD_REPAIR must name the options of the router's hold repair"
+}
+source $::env(FLOW_HOLD_REPAIR)
 
 # ROUTE AND FILL
 set route_time_limit 3000              ;# s

@@ -13,8 +13,8 @@
 # those ends still misses and every one keeps its setup slack above the setup
 # margin; a step that breaks setup is taken back. An end without room in its
 # setup slack for the smallest cell gets none. Ends that still miss after the
-# last round are left to the tool's own hold repair, which runs after this
-# one, and the cells that the tool adds are then trimmed (trim_hold_cells).
+# last round are left to the router's own hold repair, which runs after this
+# one, and the cells that the router's repair adds are then trimmed (trim_hold_cells).
 #
 # Cells added here are named hold_cost and a number, so that their count can
 # be told from that of the tool's repair. A cell whose output slew passes
@@ -137,8 +137,8 @@ proc repair_hold_by_cost {ladder hold_margin setup_margin {rounds 4}} {
     return $added
 }
 
-# TRIM OF THE TOOL'S HOLD CELLS
-# The tool's hold repair picks one buffer or delay cell for a miss, often more
+# TRIM OF THE ROUTER'S HOLD CELLS
+# The router's hold repair picks one buffer or delay cell for a miss, often more
 # than the miss needs. Each cell that it added (named hold and a number) with
 # few loads is tried in the ladder's cells, smallest first, and keeps the
 # first one under which no path through it misses the hold margin; where none
@@ -146,7 +146,7 @@ proc repair_hold_by_cost {ladder hold_margin setup_margin {rounds 4}} {
 # a buffer of the same delay in the base flavour.
 proc trim_hold_cells {ladder hold_margin setup_margin {max_fanout 2}} {
     if {[info exists ::hold_trim] && !$::hold_trim} {
-        puts "hold: trim of the tool's hold cells left out"
+        puts "hold: trim of the router's hold cells left out"
         return
     }
     set trimmed 0
@@ -181,5 +181,5 @@ proc trim_hold_cells {ladder hold_margin setup_margin {max_fanout 2}} {
             incr kept
         }
     }
-    puts "hold: $trimmed of the tool's hold cells trimmed to a smaller or delay cell, $kept kept"
+    puts "hold: $trimmed of the router's hold cells trimmed to a smaller or delay cell, $kept kept"
 }
