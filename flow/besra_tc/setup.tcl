@@ -80,12 +80,12 @@ set scan_order_step 10                 ;# ps, at FF
 # bars with the other small cells. One HB4xp67 gives about 30 ps at FF, as
 # much as three BUFx2, in the area of a BUFx4. They are tried smallest first
 # at each end that misses (repair_hold_by_cost), so that no end buys much
-# more margin at FF than it needs, and pays for it at SS; the tool's own
+# more margin at FF than it needs, and pays for it at SS; the router's own
 # hold repair then takes what is left.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The repair by cost takes the ends behind the ports too: one delay cell an
 # end, stepped up to the need, against about two buffers an end from the
-# tool's repair (1,689 cells for 803 ends at the clock tree on one layout).
+# router's repair (1,689 cells for 803 ends at the clock tree on one layout).
 set hold_cost_ports 1
 # The router's own hold repair takes the options named by FLOW_HOLD_REPAIR,
 # which keep it to the ends that still miss (see the tools' list): without

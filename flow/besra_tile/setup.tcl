@@ -44,7 +44,7 @@ set scan_order_step 10
 # first (repair_hold_by_cost); the flow otherwise bars them with the other
 # small cells.
 set hold_ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# The ends behind the band inputs are left to the tool's repair, whose cells
+# The ends behind the band inputs are left to the router's repair, whose cells
 # are then trimmed to the ladder's smallest that serves: 290 hold cells on the
 # routed tile, against 461 with those ends taken by cost and no trim.
 set hold_cost_ports 0

@@ -17,15 +17,15 @@
 # one, and the cells that the router's repair adds are then trimmed (trim_hold_cells).
 #
 # Cells added here are named hold_cost and a number, so that their count can
-# be told from that of the tool's repair. A cell whose output slew passes
+# be told from that of the router's repair. A cell whose output slew passes
 # hold_cell_slew (ps, at the worst corner) is also stepped up, since the small
 # delay cells drive little; a shared one drives the whole net.
 set hold_cell_slew 200
 
 # Ends that miss hold by the margin, as {pin slack} with the worst first.
-# Ports are left out, and so are ends whose worst path starts at an input
-# port: the specification fixes the ports' minimum input delay at 0 ns, and
-# their padding stays with the tool's repair, as before.
+# Ports are left out. Ends whose worst path starts at an input port are left
+# to the router's repair unless ports is 1 (hold_cost_ports in a level's
+# settings); the specification fixes the ports' minimum input delay at 0 ns.
 proc hold_missing_ends {margin {ports 0}} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
