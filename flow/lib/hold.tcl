@@ -22,19 +22,32 @@
 # delay cells drive little; a shared one drives the whole net.
 set hold_cell_slew 200
 
-# Ends that miss hold by the margin, as {pin slack} with the worst first.
-# Ports are left out. Ends whose worst path starts at an input port are left
-# to the router's repair unless ports is 1 (hold_cost_ports in a level's
-# settings); the specification fixes the ports' minimum input delay at 0 ns.
+# Ends that miss hold by their margin, as {pin slack margin} with the worst
+# first. Ports are left out. Ends whose worst path starts at an input port
+# are left to the router's repair unless ports is 1 (hold_cost_ports in a
+# level's settings); the specification fixes the ports' minimum input delay at
+# 0 ns. An end whose worst path starts at a block named in the dict
+# hold_block_margin (master name, ps) must meet the margin plus that much.
 proc hold_missing_ends {margin {ports 0}} {
+    set extra [expr {[info exists ::hold_block_margin] ? $::hold_block_margin : {}}]
+    set widest [tcl::mathfunc::max 0 {*}[dict values $extra]]
     set ends {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-                      -slack_max $margin -sort_by_slack] {
+                      -slack_max [expr {$margin + $widest}] -sort_by_slack] {
         set pin [get_property $path endpoint]
         if {[catch {get_property $pin is_port} is_port] || $is_port} continue
-        set start [get_full_name [get_property $path startpoint]]
-        if {!$ports && [string first / $start] < 0 && [llength [get_ports -quiet $start]]} continue
-        lappend ends [list $pin [get_property $path slack]]
+        set start [get_property $path startpoint]
+        set start_name [get_full_name $start]
+        if {[string first / $start_name] < 0 && [llength [get_ports -quiet $start_name]]} {
+            if {!$ports} continue
+            set end_margin $margin
+        } else {
+            set master [get_property [get_cells -of_objects $start] ref_name]
+            set end_margin [expr {$margin + ([dict exists $extra $master] ? [dict get $extra $master] : 0)}]
+        }
+        set slack [get_property $path slack]
+        if {$slack >= $end_margin} continue
+        lappend ends [list $pin $slack $end_margin]
     }
     return $ends
 }
@@ -88,15 +101,17 @@ proc repair_hold_by_cost {ladder hold_margin setup_margin {rounds 4}} {
         set ends [hold_missing_ends $hold_margin $ports]
         if {![llength $ends]} break
         set by_net [dict create]
+        set end_margins [dict create]
         foreach end $ends {
-            lassign $end pin
+            lassign $end pin slack end_margin
             dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+            dict set end_margins [get_full_name $pin] $end_margin
         }
         set round_added 0
         dict for {net names} $by_net {
             set names [lmap name $names {
                 set pin [get_pins $name]
-                if {[get_property $pin slack_min] >= $hold_margin} continue
+                if {[get_property $pin slack_min] >= [dict get $end_margins $name]} continue
                 if {[get_property $pin slack_max] < $setup_margin} {
                     incr skipped
                     continue
@@ -123,7 +138,8 @@ proc repair_hold_by_cost {ladder hold_margin setup_margin {rounds 4}} {
                     break
                 }
                 if {$step == [llength $ladder] - 1} break
-                if {[pins_slack $names slack_min max] >= $hold_margin
+                set target [tcl::mathfunc::min {*}[lmap name $names { dict get $end_margins $name }]]
+                if {[pins_slack $names slack_min max] >= $target
                     && [get_property [get_pins $inst/Y] slew_max] <= $::hold_cell_slew} break
                 incr step
                 incr stepped
