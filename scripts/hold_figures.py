@@ -5,9 +5,10 @@ both levels' whole sign-off runs and the idle-power check.
 For each build folder it reads:
   signoff/besra_tile and signoff/besra_tc: layout/final.def (hold buffers by
       path class, with scripts/hold_buffers.py), power/instances.tsv (leakage
-      of every instance and of the hold buffers at TT, as sign-off's power
-      check computed it), and report.json (cells, cell area, workload power
-      at TT, setup and hold slack of func mode at SS and FF);
+      of the standard cells and of the hold buffers at TT, as sign-off's
+      power check computed it; the banks and tiles are left out), and
+      report.json (cells, cell area, workload power at TT with the tiles and
+      banks, setup and hold slack of func mode at SS and FF);
   checks/idle_power.log: idle power and full-load power of the whole core at
       TT, from the idle-power check.
 A figure that cannot be read stops the script with an error; none is left
@@ -34,19 +35,23 @@ def level_figures(signoff, lefs):
     netlist = hold_buffers.Netlist(components, nets, hold_buffers.read_lef_directions(lefs))
     total, counts, _examples = hold_buffers.classify(netlist, ["hold", "hold_cost"])
     pattern = hold_buffers.hold_pattern(["hold", "hold_cost"])
+    macros = set(master for (master, _pin) in netlist.directions)
     leakage = 0.0
     hold_leakage = 0.0
     rows = 0
     with open(os.path.join(signoff, "power", "instances.tsv")) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
+            rows += 1
+            # Standard cells only: the banks' leakage is their model's
+            # estimate, and the tiles' is counted in the tile's own run.
+            if row["cell"] in macros:
+                continue
             value = float(row["leakage_w"])
             leakage += value
             if pattern.match(row["instance"]):
                 hold_leakage += value
-            rows += 1
     if rows == 0:
         raise ValueError(f"{signoff}: power/instances.tsv holds no instance")
-    macros = set(master for (master, _pin) in netlist.directions)
     cells = [name for name, master in components.items()
              if master not in macros and not master.startswith(PHYSICAL)]
     out = {
@@ -54,7 +59,7 @@ def level_figures(signoff, lefs):
         "cell area, um2": figures["cell_area_um2"],
         "hold buffers": total,
         "classes": counts,
-        "leakage at TT, uW": 1e6 * leakage,
+        "standard-cell leakage at TT, uW": 1e6 * leakage,
         "of it in hold buffers, uW": 1e6 * hold_leakage,
         "workload power at TT, mW": figures["power_mw"],
     }
@@ -80,14 +85,14 @@ def build_figures(build, lefs, tiles):
     top = level_figures(os.path.join(build, "signoff", "besra_tc"), lefs)
     full, idle = idle_figures(os.path.join(build, "checks", "idle_power.log"))
     core = {}
-    for key in ("cells", "cell area, um2", "hold buffers", "leakage at TT, uW", "of it in hold buffers, uW"):
+    for key in ("cells", "cell area, um2", "hold buffers", "standard-cell leakage at TT, uW", "of it in hold buffers, uW"):
         core[key] = tiles * tile[key] + top[key]
     core["classes"] = collections.Counter()
     for name, count in tile["classes"].items():
         core["classes"][f"tile: {name}"] += tiles * count
     for name, count in top["classes"].items():
         core["classes"][f"top: {name}"] += count
-    core["leakage of 1,024 cores at TT, mW"] = 1024 * core["leakage at TT, uW"] / 1e3
+    core["standard-cell leakage of 1,024 cores at TT, mW"] = 1024 * core["standard-cell leakage at TT, uW"] / 1e3
     core["full-load power at TT, mW"] = full
     core["idle power at TT, mW"] = idle
     return {"tile": tile, "top": top, "core": core}
