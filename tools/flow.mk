@@ -110,6 +110,7 @@ $(eval $(call later_stage,besra_tile,4_cts,3_place,flow/besra_tile/cts.tcl,$(TIL
 $(eval $(call later_stage,besra_tile,5_route,4_cts,flow/besra_tile/route.tcl,$(TILE_NETLIST)))
 $(eval $(call later_stage,besra_tile,6_final,5_route,flow/besra_tile/finish.tcl,$(TILE_NETLIST)))
 $(eval $(call views,besra_tile,6_final,$(TILE_NETLIST)))
+$(TILE_VIEWS)/besra_tile_clock_ff.tcl: $(TILE_VIEWS)/besra_tile.lef ;
 $(BUILD)/besra_tile/6_final.gds $(BUILD)/besra_tile/6_final.def: $(BUILD)/besra_tile/6_final.odb ;
 cts-besra_tile: $(BUILD)/besra_tile/4_cts.odb
 route-besra_tile: $(BUILD)/besra_tile/5_route.odb
@@ -178,7 +179,7 @@ eqcheck-besra_tile: $(BUILD)/besra_tile/synth/synth.v
 # $(call floorplan_check,LEVEL,STAGE,LEFS)
 define floorplan_check
 check-floorplan-$(1): $(BUILD)/$(1)/$(2).odb
-	FLOW_TILE_VIEWS=$(TILE_VIEWS) CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(2).def CHECK_LEFS="$(3)" CHECK_SYNTH=$(BUILD)/$(1)/synth/results.txt \
+	FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_HOLD_REPAIR=$(HOLD_REPAIR) CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(2).def CHECK_LEFS="$(3)" CHECK_SYNTH=$(BUILD)/$(1)/synth/results.txt \
 	    openroad -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
 	    status=$$$$?; grep -E '^(FAIL|chains on|synthesized|check_floorplan|$(1):)' $(BUILD)/$(1)/logs/check_floorplan.log; \
 	    grep -q '^check_floorplan: all' $(BUILD)/$(1)/logs/check_floorplan.log && exit $$$$status || exit 1

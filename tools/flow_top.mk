@@ -4,7 +4,8 @@
 TOP_BUILD := $(BUILD)/besra_tc
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
 TOP_LAYOUT_LIB := flow/lib/scan_tree.tcl flow/lib/stream.tcl flow/lib/corners.tcl flow/lib/clock.tcl flow/lib/rows.tcl flow/lib/nets.tcl flow/lib/hold.tcl
-TOP_SETTINGS = $(besra_tc_SETTINGS) $(TOP_LAYOUT_LIB) $(HOLD_REPAIR) $(TILE_VIEWS)/besra_tile_ff.lib
+TOP_SETTINGS = $(besra_tc_SETTINGS) $(TOP_LAYOUT_LIB) $(HOLD_REPAIR) $(TILE_VIEWS)/besra_tile_ff.lib \
+    $(TILE_VIEWS)/besra_tile_clock_ff.tcl flow/besra_tile/band_inputs.tcl
 TILE_GDS := $(BUILD)/besra_tile/6_final.gds
 
 # $(call top_stage,STAGE,BEFORE,SCRIPT,TARGET[,EXTRA_INPUTS])
