@@ -94,6 +94,20 @@ set hold_cost_ports 1
 # check-flat-timing), a difference of 26.1 ps. Ends whose worst path starts
 # in a tile must therefore meet the hold margin plus this much (ps).
 set hold_block_margin {besra_tile 30}
+# The tiles take their band inputs as arriving no earlier than their minimum
+# input delays and 8 ps of margin after the mean clock arrival at their
+# registers (flow/besra_tile/band_inputs.tcl, check-tile-inputs). The tiles'
+# views do not carry that budget, and on one layout the top's repair, which
+# reads them, delivered vec_* at 22.0 ps against the 29 ps that it asks. So
+# after each hold repair the top holds each group to it at FF
+# (deliver_block_inputs), with a guard for the routes that follow.
+source $level_dir/../besra_tile/band_inputs.tcl
+source $tile_views/besra_tile_clock_ff.tcl
+set band_input_guard 3                 ;# ps
+set band_input_budgets [dict create]
+foreach pattern [dict keys $tile_input_earliest] {
+    dict set band_input_budgets $pattern [expr {[tile_input_min $pattern] + $tile_input_margin + $band_input_guard}]
+}
 # The router's own hold repair takes the options named by FLOW_HOLD_REPAIR,
 # which keep it to the ends that still miss (see the tools' list): without
 # them, once the repair by cost has left no end under the margin, it pads

@@ -199,3 +199,103 @@ proc trim_hold_cells {ladder hold_margin setup_margin {max_fanout 2}} {
     }
     puts "hold: $trimmed of the router's hold cells trimmed to a smaller or delay cell, $kept kept"
 }
+
+# DELIVERY OF A BLOCK'S INPUTS
+# A hardened block may take some of its inputs as arriving no earlier than a
+# minimum input delay after the mean clock arrival at its own registers. Its
+# timing view does not carry that budget, so the top's hold repair, which
+# reads the view, may deliver them earlier. Here each such input pin's
+# earliest arrival, at the output of the cell that drives it and at the FF
+# scene, is held against the block's clock pin arrival (midway between early
+# and late) plus the block's mean clock latency plus the pin's minimum delay
+# and the margin. Pins that arrive earlier get a delay cell on their own
+# loads of the net, beside the driver, so that one cell serves every block
+# on a shared net; the cell is stepped up the ladder while one of them is
+# still early and rounds repeat until none is.
+#
+# budgets: {pattern required_ps ...}, patterns of the block's pin names.
+proc early_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    set early ""
+    foreach line [split $text \n] {
+        if {![regexp {^\s*\(clk_core \^\)} $line]} continue
+        foreach pair [regexp -all -inline {\-?[0-9.]+:\-?[0-9.]+} $line] {
+            set value [lindex [split $pair :] 0]
+            if {$early eq "" || $value < $early} { set early $value }
+        }
+    }
+    return $early
+}
+
+proc mid_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(clk_core \^\) r (\-?[0-9.]+):(\-?[0-9.]+)} $text -> early late]} {
+        error "hold: no clk_core arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc block_input_deficits {master budgets latency scene} {
+    set deficits {}
+    foreach cell [get_cells -filter "ref_name == $master" *] {
+        set name [get_full_name $cell]
+        set clock [mid_arrival [get_pins $name/clk_core] $scene]
+        dict for {pattern required} $budgets {
+            foreach pin [get_pins -quiet $name/$pattern] {
+                set net [get_nets -of_objects $pin]
+                set driver ""
+                foreach other [get_pins -quiet -of_objects $net] {
+                    if {[get_property $other direction] eq "output"} { set driver $other }
+                }
+                if {$driver eq ""} continue
+                set arrival [early_arrival $driver $scene]
+                if {$arrival eq ""} continue
+                set deficit [expr {$clock + $latency + $required - $arrival}]
+                if {$deficit > 0} {
+                    dict set deficits [get_full_name $pin] [list [get_full_name $net] $deficit]
+                }
+            }
+        }
+    }
+    return $deficits
+}
+
+proc deliver_block_inputs {master budgets latency ladder {scene FF} {rounds 4}} {
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set deficits [block_input_deficits $master $budgets $latency $scene]
+        if {![dict size $deficits]} break
+        set by_net [dict create]
+        dict for {pin entry} $deficits {
+            dict lappend by_net [lindex $entry 0] $pin
+        }
+        dict for {net names} $by_net {
+            set pins [lmap name $names { get_pins $name }]
+            set block [ord::get_db_block]
+            set db_net [$block findNet $net]
+            set driver [expr {$db_net eq "NULL" ? "" : [net_driver $db_net]}]
+            if {$driver eq ""} {
+                set location [pin_location [lindex $pins 0]]
+            } else {
+                set units [$block getDbUnitsPerMicron]
+                lassign [$driver getLocation] x y
+                set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+            }
+            set new [insert_buffer -load_pins $pins -buffer_cell [lindex $ladder 0] \
+                -location $location -buffer_name hold_cost -net_name hold_cost]
+            set inst [get_full_name $new]
+            incr added
+            set worst [tcl::mathfunc::max {*}[lmap name $names { lindex [dict get $deficits $name] 1 }]]
+            # One step of the ladder for each 17 ps that the worst pin is early,
+            # the smallest cell's delay at FF.
+            set step [expr {min([llength $ladder] - 1, int(($worst - 0.001) / 17.0))}]
+            if {$step > 0} {
+                replace_cell [get_cells $inst] [lindex $ladder $step]
+            }
+        }
+        puts "hold: block inputs, round $round, [dict size $deficits] pins of $master early on [dict size $by_net] nets"
+    }
+    set left [dict size [block_input_deficits $master $budgets $latency $scene]]
+    puts "hold: $added delay cells for the inputs of $master, $left pins still early"
+    return $left
+}
