@@ -61,13 +61,34 @@ proc split_pass_wires {buffer layers target} {
     }
 }
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-global_route -start_incremental
-split_slow_wires $split_buffer $pass_layers
-split_pass_wires $split_buffer $pass_layers $pass_slew_target
-detailed_placement
-global_route -end_incremental
-detailed_route -droute_time_limit $eco_route_time_limit
+# Other wires: sign-off's extraction has seen a net 0.1 ps over the limit
+# (load_slew83402/A, 320.1 ps at SS) and another 19.1 ps over
+# (slew_split101292/A) where the flow's own read them under it, so every
+# wire whose extracted slew passes wire_slew_target is split too. The
+# design's limit is tightened for the split and set far above the library's
+# limits after it, which bind again. A half that the router then draws slow
+# again (364.5 ps on one layout) is split in the next round, up to
+# slew_rounds rounds, each routed and extracted anew.
+set wire_slew_target 300                ;# ps, below the 320 ps limit
+set slew_rounds 3
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    set_max_transition $wire_slew_target [current_design]
+    with_output_to_variable slow { report_check_types -max_slew -violators -digits 1 }
+    set_max_transition 1e6 [current_design]
+    set slow_pins [regexp -all {\(VIOLATED\)} $slow]
+    set pass_pins [llength [pass_wire_pins $pass_slew_target]]
+    puts "slew: round $round, $slow_pins pins over $wire_slew_target ps, $pass_pins pass wire pins over $pass_slew_target ps"
+    if {$slow_pins == 0 && $pass_pins == 0} break
+    global_route -start_incremental
+    set_max_transition $wire_slew_target [current_design]
+    split_slow_wires $split_buffer $pass_layers
+    set_max_transition 1e6 [current_design]
+    split_pass_wires $split_buffer $pass_layers $pass_slew_target
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_time_limit $eco_route_time_limit
+}
 
 repair_routed_timing -rounds $eco_rounds -skip_design -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -hold_args $hold_repair_args \
