@@ -9,7 +9,12 @@ result port and AXI4-Lite slave on the north and south edges. The ports and
 registers are given in the Besra-TC interface, and the behaviour in the
 Besra-TC specification.
 
-Unless a figure names another run, layout figures come from the final layouts
+Release 1.2 (commit df0af57) changed only the hold padding; the section on
+the tiles' band inputs describes it, and its own figures are in the README
+and ``runs/release_1_2.rst`` (insertion 433.0 and 413.8 ps, skew 80.8 and
+18.9 ps, flat hold +1.9 ps, IR drop 1.268%, idle 4.6% of 119.2 mW). The other
+figures of these notes have not yet been brought to release 1.2's layouts:
+unless a figure names another run, layout figures come from the final layouts
 of the whole sign-off runs of the tile and the top (runs 14 and 15 of the run
 table: release 1.1, from one ``make signoff`` of a clean checkout of commit
 dfd9e36, with the RTL of commit 895c719), the project's own checks from those
@@ -387,6 +392,64 @@ windows. Bank power rests on the abstract ``fakeram_256x64`` model and is an
 estimate. At 83.5 mW a core, 1,024 cores draw 85.5 W at TT; at the idle
 check's full load with the banks, 146 mW a core, 149 W. No figure is on
 record for SS or FF.
+
+Inside the macro: the tiles' band inputs
+----------------------------------------
+
+The chip sees only the macro's pins, but the macro's timing rests on one
+budget between its two levels that the chip's team may want to follow. Each
+tile's constraints give its band inputs (``rst_n``, ``vec_*``, ``load_*``,
+``hold``) a minimum input delay, counted from the mean clock arrival at the
+tile's registers. It was 0 up to release 1.1, so
+each tile padded each input path for data that changes with the clock edge; the
+top in fact registers these inputs in its band and drives them over the tile
+rows, so they change later.
+
+From release 1.2 the minimum input delays are the earliest change
+that the top's routed timing gives at each group of pins, at FF in ``func``,
+over all eight tiles, less a margin of 8 ps for the top's layout to move,
+rounded down to whole ps
+(``flow/besra_tile/band_inputs.tcl``). ``scripts/tile_input_arrival.tcl``
+measures the earliest change on the flat design, at the output of the top's
+cell that drives each pin, which comes before the pin by the wire between
+them, against the mean over the tile's registers of their clock arrival
+midway between early and late. On release 1.1's top:
+
+======== ============== ============================ ==============
+Group    Earliest, ps   At                           Minimum delay
+======== ============== ============================ ==============
+rst_n    32.1           ``u_tile_2/rst_n``           24 ps
+vec_*    29.4           ``u_tile_5/vec_data[36]``    21 ps
+load_*   14.2           ``u_tile_3/load_data[18]``   6 ps
+hold     111.5          ``u_tile_5/hold``            103 ps
+======== ============== ============================ ==============
+
+``make check-tile-inputs`` measures the same on the final layouts and fails
+when a group's earliest change less the margin falls below the tile's minimum
+delay; ``make check-tile-inputs-fault`` claims 20 ps more for every group and
+passes only when the check then fails. ``make check-flat-timing`` times hold
+across both levels, at SS and FF and at every clock offset of the window.
+
+The tiles' views do not carry this budget, so the top's own hold repair,
+which reads them, does not keep it: on the first layouts built with it (commit
+9546e58) the top delivered ``rst_n`` at 29.8 ps, ``vec_*`` at 22.0 ps and
+``hold`` at 75.7 ps, and the check failed on those groups. The top now holds
+itself to it. The tile's views stage writes the mean clock arrival at the
+tile's registers after its clock pin at FF (83.2 ps), and after each hold
+repair the top measures the earliest arrival of every band input at its
+driver against the tile's clock pin arrival plus that latency plus the
+group's minimum delay, the margin and a 3 ps guard, and pads an early pin's
+net beside its driver, once for all the tiles that the net reaches
+(``flow/lib/hold.tcl``). On the final top of commit df0af57, ``check-tile-inputs`` passes:
+
+======== ============== ==============
+Group    Earliest, ps   At least, ps
+======== ============== ==============
+rst_n    35.6           32
+vec_*    34.5           29
+load_*   15.0           14
+hold     119.2          111
+======== ============== ==============
 
 Hand-off folder
 ---------------

@@ -22,8 +22,12 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 11    besra_tc   sign-off, final  +86.8   0        +5.6    0        1     52,404   8,500.7   closure.rst
 12    besra_tile sign-off, final  +86.7   0        +9.6    0        0     17,088   2,834.6   closure.rst
 13    besra_tc   sign-off, final  +29.7   0        +6.7    0        0     44,962   7,710.0   closure.rst
-14    besra_tile sign-off, final  +86.7   0        +9.6    0        0     17,088   2,834.6   besra_tile_signoff.txt
-15    besra_tc   sign-off, final  +48.2   0        +6.9    0        0     45,368   7,830.9   besra_tc_signoff.txt
+14    besra_tile sign-off, final  +86.7   0        +9.6    0        0     17,088   2,834.6   release_1_1.rst
+15    besra_tc   sign-off, final  +48.2   0        +6.9    0        0     45,368   7,830.9   release_1_1.rst
+16    besra_tile sign-off, final  +59.4   0        +9.7    0        0     16,151   2,754.1   release_1_2.rst
+17    besra_tc   sign-off, final  +68.3   0        +2.4    0        0     42,898   7,640.6   release_1_2.rst
+18    besra_tile sign-off, final  +59.4   0        +9.7    0        0     16,151   2,754.1   besra_tile_signoff.txt
+19    besra_tc   sign-off, final  +79.6   0        +1.8    0        0     43,113   7,643.9   besra_tc_signoff.txt
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -40,5 +44,15 @@ top's whole run on the final top of that checkout brought to commit be6a9bf
 tells how the two came about; their console excerpts were replaced by those
 of rows 14 and 15. Rows 14 and 15 are release 1.1: one ``make signoff`` from
 a clean checkout of commit dfd9e36 with an empty build folder, both whole runs
-with the RTL of commit 895c719 (``release_run.txt``, ``release_1_1.rst``).
+with the RTL of commit 895c719 (``release_run.txt``, ``release_1_1.rst``); a
+clean ``make signoff`` of commit f6375fd rebuilt the same layouts byte for byte
+and passed every step (``release_1_1_check.txt``). Their console excerpts were
+replaced by those of rows 18 and 19. Rows 16 and 17 are the first candidate
+for release 1.2: one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 9546e58 with an empty build folder, with the same RTL; both
+levels passed and two project checks failed (``release_1_2.rst``,
+``hold_padding.rst``). Rows 18 and 19 are release 1.2: one ``make signoff``
+from a clean checkout of commit df0af57 with an empty build folder
+(``release_1_2_run.txt``, ``release_1_2.rst``); the tile is the same layout as
+row 16.
 Timing from row 8 on is with propagated clocks and extracted parasitics.

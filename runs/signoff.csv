@@ -1,28 +1,28 @@
 name,figure,value
 besra_tc,bench_vectors_per_cycle,1
-besra_tc,cell_area_um2,7830.93
+besra_tc,cell_area_um2,7643.93
 besra_tc,core_area_um2,60057.3
 besra_tc,die_area_um2,60547.1
 besra_tc,excepted_endpoints,8
 besra_tc,exceptions,6
-besra_tc,hold_slack_ns,0.006877
+besra_tc,hold_slack_ns,0.001757
 besra_tc,max_delays_ns,1
 besra_tc,period_ns,1
-besra_tc,power_mw,83.5115
-besra_tc,setup_slack_ns,0.048164
-besra_tc,synth_cells,26081
+besra_tc,power_mw,81.6249
+besra_tc,setup_slack_ns,0.079589
+besra_tc,synth_cells,25945
 besra_tc,timed_endpoints,52512
-besra_tc,wire_length_um,1.03008e+06
+besra_tc,wire_length_um,925343
 besra_tile,bench_vectors_per_cycle,1
-besra_tile,cell_area_um2,2834.6
+besra_tile,cell_area_um2,2754.12
 besra_tile,core_area_um2,4112
 besra_tile,die_area_um2,4269.64
 besra_tile,excepted_endpoints,0
 besra_tile,exceptions,4
-besra_tile,hold_slack_ns,0.009644
+besra_tile,hold_slack_ns,0.009743
 besra_tile,period_ns,1
-besra_tile,power_mw,3.5244
-besra_tile,setup_slack_ns,0.086715
+besra_tile,power_mw,3.41029
+besra_tile,setup_slack_ns,0.059423
 besra_tile,synth_cells,15151
 besra_tile,timed_endpoints,15840
-besra_tile,wire_length_um,84945.5
+besra_tile,wire_length_um,83408.3
