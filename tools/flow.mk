@@ -12,7 +12,8 @@ TOP_RTL := $(TILE_RTL) rtl/besra_reset_sync.v rtl/besra_clock_gate.v rtl/besra_b
            $(sort $(wildcard rtl/besra_tc_*.v)) rtl/besra_tc.v
 LAYOUT_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl
 TILE_VIEWS := $(BUILD)/besra_tile/views
-TILE_VIEW_FILES := $(TILE_VIEWS)/besra_tile.lef $(TILE_VIEWS)/besra_tile_ss.lib
+TILE_VIEW_FILES := $(TILE_VIEWS)/besra_tile.lef $(TILE_VIEWS)/besra_tile_ss.lib $(TILE_VIEWS)/besra_tile_clock_ff.tcl \
+    $(TILE_VIEWS)/besra_tile_scan.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -110,7 +111,7 @@ $(eval $(call later_stage,besra_tile,4_cts,3_place,flow/besra_tile/cts.tcl,$(TIL
 $(eval $(call later_stage,besra_tile,5_route,4_cts,flow/besra_tile/route.tcl,$(TILE_NETLIST)))
 $(eval $(call later_stage,besra_tile,6_final,5_route,flow/besra_tile/finish.tcl,$(TILE_NETLIST)))
 $(eval $(call views,besra_tile,6_final,$(TILE_NETLIST)))
-$(TILE_VIEWS)/besra_tile_clock_ff.tcl: $(TILE_VIEWS)/besra_tile.lef ;
+$(TILE_VIEWS)/besra_tile_clock_ff.tcl $(TILE_VIEWS)/besra_tile_scan.tcl: $(TILE_VIEWS)/besra_tile.lef ;
 $(BUILD)/besra_tile/6_final.gds $(BUILD)/besra_tile/6_final.def: $(BUILD)/besra_tile/6_final.odb ;
 cts-besra_tile: $(BUILD)/besra_tile/4_cts.odb
 route-besra_tile: $(BUILD)/besra_tile/5_route.odb
