@@ -537,17 +537,37 @@ Every flop is a scan flop, and the banks are not scanned. In the ``scan_shift``
 mode both clocks run at 5.0 ns from one source with ``test_mode`` and
 ``scan_en`` high, and every clock gate is open.
 
-========== ====== ==================== ==================
-Level      Chains Ports                Flops per chain
-========== ====== ==================== ==================
-tile ``t`` 4      ``scan_in[4t+3:4t]`` about 900
-top        8      ``scan_in[39:32]``   about 1,000
-========== ====== ==================== ==================
+The 41,423 scan flops form 40 chains. Each tile keeps its four chains and
+their pins. At the top, each tile chain is followed by a segment of the
+top's own ``clk_core`` flops, and the remaining ``clk_core`` flops form chains
+32 to 38. The 430 ``clk_fabric`` flops form chain 39 alone.
 
-``scan_out`` is numbered as ``scan_in``. Chains are stitched by location after
-the first global placement, with both ends of each chain near its level's pin
-edge. A top chain may mix flops of both clocks, since both shift at the same
-period from one source. A pattern takes about 1,000 shift cycles, or 5 us.
+========== ============================= ======================================
+Chains     Ports                         Flops
+========== ============================= ======================================
+0 to 31    ``scan_in[4t+3:4t]`` tile t    the tile's chain (955) and a segment
+                                         of the top's ``clk_core`` flops (96)
+32 to 38   ``scan_in[38:32]``             the top's ``clk_core`` flops, 1,051
+                                         or 1,052
+39         ``scan_in[39]``                the top's ``clk_fabric`` flops (430)
+========== ============================= ======================================
+
+``scan_out`` is numbered as ``scan_in``. The 39 ``clk_core`` chains differ in
+length by one flop at most, so a pattern takes 1,052 shift cycles, or 5.3 us.
+Every chain is clocked by one clock. We keep the ``clk_fabric`` flops apart
+because a chain that changed clock would need a lock-up latch between the two
+trees, and a crossing of clocks in the shift paths. Sharing them out would
+save only 16 shift cycles a pattern (1,036 against 1,052).
+
+Chains are stitched by location after the first global placement. A tile
+chain's segment is made of the ``clk_core`` flops nearest the tile's
+``scan_out`` pin, which lies on the band's edge, so the segment stays in the
+half of the band beside its tile and adds no wire across the band. The
+segment's last flop drives the ``scan_out`` port. The top's own chains have
+both ends near the north edge. After the clock tree is built, chains 32 to 38
+are stitched again along the tree, and each segment along the tree within its
+own flops. Every chain keeps its ends, its length and its ports. No chain
+ends on the first stage of a reset synchronizer.
 
 Sizes and margins
 -----------------

@@ -98,7 +98,10 @@ proc scan_sinks {net} {
 
 proc trace_chain {scan_in scan_out} {
     set port [[ord::get_db_block] findBTerm $scan_in]
-    set net [$port getNet]
+    trace_net $scan_in [$port getNet] $scan_out
+}
+
+proc trace_net {scan_in net scan_out} {
     set flops {}
     while 1 {
         set sinks [scan_sinks $net]
@@ -394,27 +397,51 @@ if {$level eq "besra_tile"} {
             "root gate [$gate getName] of [$tile getName] lies away from the band's centre"
     }
 
-    # Chains: eight of the top's own flops, one clock each, and every tile's
-    # four chains passed between its pins and the top's
-    set pairs {}
+    # Chains: each tile chain followed by its segment of the top's clk_core
+    # flops, chains 32 to 38 of clk_core flops and chain 39 of the clk_fabric
+    # flops; no chain mixes clocks, and the clk_core chains differ by a flop
+    # at most
+    set lengths {}
+    set seen {}
     for {set chain $first_top_chain} {$chain < $first_top_chain + $top_chains} {incr chain} {
-        lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-    }
-    check_chains $pairs $scan_flops
-    foreach pair $pairs {
-        set clocks [lsort -unique [lmap inst [trace_chain {*}$pair] { clock_source $inst }]]
-        check {[llength $clocks] == 1} "[lindex $pair 0] mixes the clocks $clocks"
+        set flops [trace_chain "scan_in\[$chain\]" "scan_out\[$chain\]"]
+        set clocks [lsort -unique [lmap inst $flops { clock_source $inst }]]
+        check {[llength $clocks] == 1} "scan_in\[$chain\] mixes the clocks $clocks"
+        check {($chain == $fabric_chain) == ($clocks eq "clk_fabric")} "scan_in\[$chain\] is clocked by $clocks"
+        dict lappend lengths [lindex $clocks 0] [llength $flops]
+        foreach inst $flops {
+            dict incr seen [$inst getName]
+        }
     }
     foreach tile $tiles {
         regexp {([0-9]+)$} [$tile getName] -> index
         foreach bit {0 1 2 3} {
-            set top_in [$block findBTerm "scan_in\[[expr {4 * $index + $bit}]\]"]
+            set chain [expr {4 * $index + $bit}]
+            set top_in [$block findBTerm "scan_in\[$chain\]"]
             set sinks [lmap term [through_buffers [$top_in getNet]] { [$term getInst] getName }]
-            check {[$tile getName] in $sinks} "scan_in\[[expr {4 * $index + $bit}]\] does not reach [$tile getName]"
+            check {[$tile getName] in $sinks} "scan_in\[$chain\] does not reach [$tile getName]"
             set tile_out [[$tile findITerm "scan_out\[$bit\]"] getNet]
-            set ports [lmap port [through_buffers_to_ports $tile_out] { $port getName }]
-            check {"scan_out\[[expr {4 * $index + $bit}]\]" in $ports} "[$tile getName] scan_out\[$bit\] does not reach its port"
+            set flops [trace_net "[$tile getName] scan_out\[$bit\]" $tile_out "scan_out\[$chain\]"]
+            set clocks [lsort -unique [lmap inst $flops { clock_source $inst }]]
+            check {$clocks eq "clk_core"} "the segment behind [$tile getName] scan_out\[$bit\] is clocked by $clocks"
+            dict lappend lengths clk_core [expr {[lindex $tile_chain_lengths $bit] + [llength $flops]}]
+            foreach inst $flops {
+                dict incr seen [$inst getName]
+            }
         }
+    }
+    set missing [lmap inst $scan_flops {
+        if {[dict exists $seen [$inst getName]]} continue
+        $inst getName
+    }]
+    check {[llength $missing] == 0} "[llength $missing] scan flops are on no chain, such as [lindex $missing 0]"
+    set repeated [dict keys [dict filter $seen script {name count} { expr {$count > 1} }]]
+    check {[llength $repeated] == 0} "[llength $repeated] scan flops are on two chains"
+    check {[dict exists $lengths clk_core] && [llength [dict get $lengths clk_core]] == 4 * [llength $tiles] + $fabric_chain - $first_top_chain} \
+        "not every tile chain and top chain of clk_core was traced"
+    dict for {clock counts} $lengths {
+        check {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 1} "chain lengths on $clock differ: $counts"
+        puts "chains on $clock: $counts"
     }
 } else {
     check 0 "no checks for level $level"

@@ -195,9 +195,13 @@ def main():
             print(f"chain {chain}: FAIL no result from the simulation")
     if traced != scan_flops:
         print(f"{scan_flops - traced} scan flops lie on no chain")
+    longest = max(l for l, _ in chains)
+    longest_chains = [chain for chain, (length, _) in enumerate(chains) if length == longest]
+    print(f"longest chain: {longest} flops ({len(longest_chains)} chains, first {longest_chains[0]}), "
+          f"{longest} shift cycles a pattern; shortest {min(l for l, _ in chains)}")
     verdict = "PASS" if run.returncode == 0 and not failed and traced == scan_flops else "FAIL"
     print(f"scan_shift: {verdict} {CHAINS - len(failed)} of {CHAINS} chains shift, "
-          f"{traced} of {scan_flops} scan flops, longest {max(l for l, _ in chains)}, "
+          f"{traced} of {scan_flops} scan flops, longest {longest}, "
           f"{time.time() - started:.0f} s")
     return 0 if verdict == "PASS" else 1
 

@@ -119,4 +119,4 @@ reason = "each reset pin is asynchronous and passes a two-flop synchronizer in i
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped to scan flops after the floorplan and its eight chains stitched after global placement; the tiles' chains pass through"
+reason = "the top's own flops are swapped to scan flops after the floorplan and its chains stitched after global placement, with a segment of them behind each tile chain"

@@ -44,6 +44,14 @@ for {set chain $first_top_chain} {$chain < $first_top_chain + $top_chains} {incr
 dict for {clock scan_ins} $by_clock {
     restitch_chains_by_tree $scan_ins FF $scan_order_step
 }
+# Each segment behind a tile chain alone, so that it keeps its flops beside
+# the tile's pin.
+foreach tile [lmap index {0 1 2 3 4 5 6 7} { [ord::get_db_block] findInst u_tile_$index }] {
+    foreach bit {0 1 2 3} {
+        set flops [net_chain_flops [[$tile findITerm "scan_out\[$bit\]"] getNet]]
+        restitch_flops_by_tree [list "[$tile getName] scan_out\[$bit\]"] [list $flops] FF $scan_order_step
+    }
+}
 estimate_parasitics -placement
 repair_design -max_wire_length 50
 report_clock_trees 5_cts

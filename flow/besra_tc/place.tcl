@@ -155,8 +155,12 @@ foreach entry [lsort -integer -index 0 $roots] {
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 
 # SCAN CHAINS
-# The top's own flops form chains of one clock each, shared out by count
-# between the core and the fabric clock; both ends lie near the north edge.
+# The 32 tile chains and chains 32 to 38 share the clk_core flops so that
+# their lengths differ by a flop at most, the spare flops going first to the
+# top's own chains. Each tile chain gets its segment from the clk_core flops
+# nearest the tile's scan_out pin, which lies on the band's edge, so that the
+# segment stays in the band's half beside its tile; chains 32 to 38 take the
+# rest by location as before, and chain 39 the clk_fabric flops.
 set by_clock {}
 foreach inst [scan_flops] {
     dict lappend by_clock [clock_source $inst] $inst
@@ -164,11 +168,104 @@ foreach inst [scan_flops] {
 if {[lsort [dict keys $by_clock]] ne {clk_core clk_fabric}} {
     error "scan flops are clocked from [dict keys $by_clock]"
 }
-set total [llength [scan_flops]]
-set fabric_chains [expr {max(1, round($top_chains * [llength [dict get $by_clock clk_fabric]] / double($total)))}]
+set tiles [lmap index {0 1 2 3 4 5 6 7} { $block findInst u_tile_$index }]
+set core_flops [dict get $by_clock clk_core]
+set core_chains [expr {4 * [llength $tiles] + $fabric_chain - $first_top_chain}]
+set core_total [expr {[llength $core_flops] + [llength $tiles] * [tcl::mathop::+ {*}$tile_chain_lengths]}]
+set chain_length [expr {$core_total / $core_chains}]
+set spare [expr {$core_total % $core_chains}]
+set top_spare [expr {min($spare, $fabric_chain - $first_top_chain)}]
+set tile_spare [expr {$spare - $top_spare}]
+set segments {}
+foreach tile $tiles {
+    foreach bit {0 1 2 3} length $tile_chain_lengths {
+        set size [expr {$chain_length - $length + ($tile_spare > 0)}]
+        incr tile_spare -1
+        set pin [[$tile findITerm "scan_out\[$bit\]"] getBBox]
+        lappend segments [list $tile $bit $size [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    }
+}
+
+# Each segment in turn takes the nearest flop left to its pin, so that
+# neighbouring pins split the flops between them evenly.
+set taken [dict create]
+set nearest {}
+foreach segment $segments {
+    lassign $segment tile bit size x y
+    lappend nearest [lmap entry [lsort -integer -index 0 [lmap inst $core_flops {
+        lassign [$inst getLocation] fx fy
+        list [expr {abs($fx - $x) + abs($fy - $y)}] $inst
+    }]] { lindex $entry 1 }]
+}
+set members [lrepeat [llength $segments] {}]
+set cursors [lrepeat [llength $segments] 0]
+set open [llength $segments]
+while {$open} {
+    set open 0
+    for {set index 0} {$index < [llength $segments]} {incr index} {
+        if {[llength [lindex $members $index]] >= [lindex $segments $index 2]} continue
+        set cursor [lindex $cursors $index]
+        while {[dict exists $taken [lindex $nearest $index $cursor]]} {
+            incr cursor
+        }
+        set inst [lindex $nearest $index $cursor]
+        dict set taken $inst 1
+        lset members $index [concat [lindex $members $index] [list $inst]]
+        lset cursors $index [expr {$cursor + 1}]
+        incr open
+    }
+}
+
+# A segment runs from its pin to the flop nearest the last one, and its last
+# flop then drives the tile's old scan_out load, the port's buffer.
+foreach segment $segments flops $members {
+    lassign $segment tile bit size x y
+    set order {}
+    while {[llength $flops]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach inst $flops {
+            lassign [$inst getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set inst [lindex $flops $best]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+        set flops [lreplace $flops $best $best]
+    }
+    # A chain may not end on the first stage of a reset synchronizer.
+    if {[string match *stage_first* [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+    set tile_net [[$tile findITerm "scan_out\[$bit\]"] getNet]
+    set loads [lmap term [$tile_net getITerms] { if {![$term isInputSignal]} continue; set term }]
+    set ports [$tile_net getBTerms]
+    set previous $tile_net
+    foreach inst $order {
+        set pin [$inst findITerm SI]
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        $pin connect $previous
+        set previous [pin_net $inst QN]
+    }
+    foreach term [concat $loads $ports] {
+        $term disconnect
+        $term connect $previous
+    }
+    puts "scan: [$tile getName] scan_out\[$bit\] -> [llength $order] flops"
+}
+
+set rest [lmap inst $core_flops { if {[dict exists $taken $inst]} continue; set inst }]
 set chain $first_top_chain
-foreach {clock count} [list clk_core [expr {$top_chains - $fabric_chains}] clk_fabric $fabric_chains] {
-    foreach flops [order_chains [dict get $by_clock $clock] $count 1] {
+foreach {flops_of_clock count} [list $rest [expr {$fabric_chain - $first_top_chain}] [dict get $by_clock clk_fabric] 1] {
+    foreach flops [order_chains $flops_of_clock $count 1] {
         # A chain may not end on the first stage of a reset synchronizer.
         if {[string match *stage_first* [[lindex $flops end] getName]]} {
             set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]

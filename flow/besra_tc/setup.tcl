@@ -137,5 +137,11 @@ set eco_route_time_limit 1800          ;# s
 set eco_rounds 2
 
 # SCAN
+# The tiles' chains and the top's clk_core chains are balanced to within a
+# flop: each tile chain is followed by a segment of the top's clk_core flops,
+# and the rest form chains 32 to 38. The clk_fabric flops keep chain 39, so
+# that no chain changes clock and none needs a lock-up latch.
 set top_chains 8
 set first_top_chain 32
+set fabric_chain 39
+source $tile_views/besra_tile_scan.tcl

@@ -13,7 +13,12 @@
 # The first and last flop of each chain stay, with their port wiring, and the
 # chains keep their lengths.
 proc restitch_chains_by_tree {scan_ins scene step} {
-    set chains [lmap scan_in $scan_ins { chain_flops $scan_in }]
+    restitch_flops_by_tree $scan_ins [lmap scan_in $scan_ins { chain_flops $scan_in }] $scene $step
+}
+
+# The same for chains given as lists of flops in stitched order, named by
+# names in the messages.
+proc restitch_flops_by_tree {names chains scene step} {
     set ends {}
     foreach flops $chains {
         lappend ends [lindex $flops 0] [lindex $flops end]
@@ -39,7 +44,7 @@ proc restitch_chains_by_tree {scan_ins scene step} {
 
     set old_nets {}
     set taken 0
-    foreach scan_in $scan_ins flops $chains {
+    foreach scan_in $names flops $chains {
         set count [expr {[llength $flops] - 2}]
         set order [concat [list [lindex $flops 0]] [lrange $walk $taken [expr {$taken + $count - 1}]] [list [lindex $flops end]]]
         incr taken $count
@@ -138,12 +143,17 @@ proc tree_order {node x y step} {
     }
     list $flops $x $y
 }
-# Flops of a chain in stitched order, through any buffers and inverters
+# Flops of a chain in stitched order, through any buffers, delay cells and inverters
 # between a flop and the next one's scan input (repair may put an inverter
 # pair behind an output that the next scan input shares with logic).
 proc chain_flops {scan_in} {
+    net_chain_flops [port_net $scan_in]
+}
+
+# Flops of a chain from a net on, up to a port or a tile's scan input.
+proc net_chain_flops {net} {
     set flops {}
-    set inst [next_scan_flop [port_net $scan_in]]
+    set inst [next_scan_flop $net]
     while {$inst ne ""} {
         lappend flops $inst
         set inst [next_scan_flop [[$inst findITerm QN] getNet]]
@@ -163,7 +173,7 @@ proc next_scan_flop {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
