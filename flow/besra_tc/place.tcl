@@ -218,8 +218,8 @@ foreach inst $pass_drivers {
 puts "stream pass: [llength $pass_drivers] drivers of $pass_driver and repeaters of $pass_repeater on $pass_layers"
 
 # REPAIR AND LEGALIZE
-# The root gates were held through global placement; legalization may now
-# move them by a site or two, off the taps.
+# The root gates were held through global placement; the first legalization
+# may now move them by a site or two, off the taps.
 foreach entry $roots {
     [lindex $entry 1] setPlacementStatus PLACED
 }
@@ -235,6 +235,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 50 -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+
+# The root gates are held again once legal, and stay held in the later
+# stages. Setup repair moves cells along late paths and drew them 9 to 20 um
+# out of the row towards their tiles, and the tree builder then set each one
+# beside its tile.
+foreach entry $roots {
+    [lindex $entry 1] setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
