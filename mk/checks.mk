@@ -16,10 +16,10 @@ CHECK_MODEL_LIBS := $(foreach flavour,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SEQ_$(f
     $(foreach group,SIMPLE AO OA,$(CHECK_NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_211120.lib.gz))
 CHECK_BANK_MODEL := tb/models/fakeram_256x64.v
 
-# floorplan-besra_tc reads the top's placed DEF of the same build; its rule
-# stands with the flow's (check-floorplan-besra_tc).
+# The floorplan checks read each level's placed DEF of the same build; their
+# rules stand with the flow's.
 PROJECT_CHECKS := flat-timing tile-inputs clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift seam seam-fault \
-    floorplan-besra_tc
+    floorplan-besra_tile floorplan-besra_tc
 
 .PHONY: checks $(addprefix check-,$(PROJECT_CHECKS))
 
