@@ -32,6 +32,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend scan_ins "scan_in\[$chain\]"
 }
 restitch_chains_by_tree $scan_ins FF $scan_order_step
+buffer_long_scan_hops $scan_ins $scan_hop_length $scan_hop_buffer
 
 # REPAIR
 # Test pins are freed for the repairs, so that the shift paths through every

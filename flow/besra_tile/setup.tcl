@@ -38,6 +38,12 @@ set chain_count 4
 # flops first in steps of this many ps at FF, and the nearest next within a
 # step (as at the top).
 set scan_order_step 10
+# The walk leaves 32 hops longer than 20 um, where the stitch at placement
+# left none, and each of them is buffered at its launching flop. Unbuffered,
+# one of 29 um on t6_read_select[15] took the worst slack after the tree from
+# 67.5 to 41.3 ps, and the sizers brought other paths down to it.
+set scan_hop_length 20
+set scan_hop_buffer BUFx2_ASAP7_75t_L
 
 # HOLD REPAIR
 # Hold is repaired with the kit's delay cells in the base flavour, smallest

@@ -183,3 +183,39 @@ proc clock_pin_arrival {inst scene} {
     }
     return $late
 }
+
+# LONG HOPS
+# A hop longer than $length um gets a buffer beside the flop that launches it,
+# so that the flop's functional net carries one buffer pin rather than the
+# long scan wire. The walk joins branches that can lie far apart, and one such
+# wire on a critical flop sets the worst slack, to which the sizers then trade
+# down the slack of other paths.
+proc buffer_long_scan_hops {scan_ins length cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set units [$block getDbUnitsPerMicron]
+    set count 0
+    foreach scan_in $scan_ins {
+        set flops [chain_flops $scan_in]
+        foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+            lassign [$previous getLocation] x y
+            lassign [$next getLocation] next_x next_y
+            if {abs($next_x - $x) + abs($next_y - $y) <= $length * $units} continue
+            set output [[$previous findITerm QN] getNet]
+            set input [$next findITerm SI]
+            if {[$input getNet] ne $output} continue
+
+            set name scan_hop_$count
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $input disconnect
+            $input connect $net
+            [$buffer findITerm A] connect $output
+            [$buffer findITerm Y] connect $net
+            incr count
+        }
+    }
+    puts "scan: $count hops over $length um buffered"
+}
