@@ -28,6 +28,7 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 17    besra_tc   sign-off, final  +68.3   0        +2.4    0        0     42,898   7,640.6   release_1_2.rst
 18    besra_tile sign-off, final  +59.4   0        +9.7    0        0     16,151   2,754.1   besra_tile_signoff.txt
 19    besra_tc   sign-off, final  +79.6   0        +1.8    0        0     43,113   7,643.9   besra_tc_signoff.txt
+20    besra_tile sign-off, final  +82.2   0        +9.7    0        0     16,182   2,755.8   tile_setup.rst
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -54,5 +55,6 @@ levels passed and two project checks failed (``release_1_2.rst``,
 ``hold_padding.rst``). Rows 18 and 19 are release 1.2: one ``make signoff``
 from a clean checkout of commit df0af57 with an empty build folder
 (``release_1_2_run.txt``, ``release_1_2.rst``); the tile is the same layout as
-row 16.
+row 16. Row 20 is the tile's whole run with ``--record`` on the flow of
+commit 667f9fe, whose long scan hops are buffered (``tile_setup.rst``).
 Timing from row 8 on is with propagated clocks and extracted parasitics.

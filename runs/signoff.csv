@@ -14,15 +14,15 @@ besra_tc,synth_cells,25945
 besra_tc,timed_endpoints,52512
 besra_tc,wire_length_um,925343
 besra_tile,bench_vectors_per_cycle,1
-besra_tile,cell_area_um2,2754.12
+besra_tile,cell_area_um2,2755.81
 besra_tile,core_area_um2,4112
 besra_tile,die_area_um2,4269.64
 besra_tile,excepted_endpoints,0
 besra_tile,exceptions,4
-besra_tile,hold_slack_ns,0.009743
+besra_tile,hold_slack_ns,0.009685
 besra_tile,period_ns,1
-besra_tile,power_mw,3.41029
-besra_tile,setup_slack_ns,0.059423
+besra_tile,power_mw,3.41414
+besra_tile,setup_slack_ns,0.08223
 besra_tile,synth_cells,15151
 besra_tile,timed_endpoints,15840
-besra_tile,wire_length_um,83408.3
+besra_tile,wire_length_um,83556.2
