@@ -18,7 +18,7 @@ CHECK_BANK_MODEL := tb/models/fakeram_256x64.v
 
 # The floorplan checks read each level's placed DEF of the same build; their
 # rules stand with the flow's.
-PROJECT_CHECKS := flat-timing tile-inputs clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift seam seam-fault \
+PROJECT_CHECKS := flat-timing tile-inputs tile-inputs-fault clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift seam seam-fault \
     floorplan-besra_tile floorplan-besra_tc
 
 .PHONY: checks $(addprefix check-,$(PROJECT_CHECKS))

@@ -423,7 +423,8 @@ if {$level eq "besra_tile"} {
             set tile_out [[$tile findITerm "scan_out\[$bit\]"] getNet]
             set flops [trace_net "[$tile getName] scan_out\[$bit\]" $tile_out "scan_out\[$chain\]"]
             set clocks [lsort -unique [lmap inst $flops { clock_source $inst }]]
-            check {$clocks eq "clk_core"} "the segment behind [$tile getName] scan_out\[$bit\] is clocked by $clocks"
+            check {[llength $flops] > 0} "no segment of the top's flops follows [$tile getName] scan_out\[$bit\]"
+            check {[llength $flops] == 0 || $clocks eq "clk_core"} "the segment behind [$tile getName] scan_out\[$bit\] is clocked by $clocks"
             dict lappend lengths clk_core [expr {[lindex $tile_chain_lengths $bit] + [llength $flops]}]
             foreach inst $flops {
                 dict incr seen [$inst getName]
