@@ -327,15 +327,32 @@ Port              Width  Use
 ================= ====== ============================================
 
 All scan ports are on the north edge. In the ``scan_shift`` mode both clocks
-run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. Each tile
-chain holds 955 flops, and the top's chains 1,490 or 1,491, except chain 39
-with 430, 41,423 scan flops in all. ``make check-scan-shift`` on the final
-netlists of runs 14 and 15 shifts every chain with 0 wrong bits (40 of 40
-chains, 41,423 of 41,423 flops). The top's chains are stitched again after
-its clock tree is built, along the tree; each chain keeps its length and its
-ports. The kit's scan flops have only
-an inverted output, so each chain inverts at every flop, and the test patterns
-must allow for it.
+run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. The 41,423
+scan flops form 40 chains, planned as the specification's Scan section gives
+them. Each tile chain holds the tile's 955 flops and then 96 of the top's
+``clk_core`` flops, chains 32 to 38 hold 1,051 or 1,052 of the top's
+``clk_core`` flops, and chain 39 holds the 430 ``clk_fabric`` flops. Every
+chain is clocked by one clock, and no chain needs a lock-up latch.
+
+================================= ============= =====================
+Chains                            Release 1.2   Later layouts
+================================= ============= =====================
+tile chains (0 to 31)             955           1,051
+top's ``clk_core`` chains (32-38) 1,490 - 1,491 1,051 - 1,052
+``clk_fabric`` chain (39)         430           430
+shift cycles a pattern            1,491         1,052
+================================= ============= =====================
+
+The release 1.2 column is from ``make check-scan-shift`` on the final
+netlists of runs 18 and 19, which shifts every chain with 0 wrong bits (40 of
+40 chains, 41,423 of 41,423 flops). The later column is from the top's
+floorplan check on the placed top of commit 0c9f922 (``make
+check-floorplan-besra_tc``, which traces each tile chain's segment and adds
+the tile's chain length written by the tile's views stage); no final netlist
+with these chains has been signed off or shifted yet. The chains are stitched
+again along the clock tree after it is built; each chain keeps its ends, its
+length and its ports. The kit's scan flops have only an inverted output, so
+each chain inverts at every flop, and the test patterns must allow for it.
 
 The stream pins toggle during shift, so the cores of a row are tested together.
 Shifting leaves every counter in an arbitrary state, so both resets are applied
