@@ -51,39 +51,132 @@ proc flat_liberty {corner} {
     }
 }
 
-# NETLISTS AND PARASITICS
-# The top's final netlist with the tile's in every u_tile_N, and each level's
-# own parasitics for the top and for every tile copy. FLAT_TOP and FLAT_TILE
-# name the levels' sign-off output folders.
+# NETLISTS
+# The top's final netlist with the tile's in every u_tile_N. FLAT_TOP and
+# FLAT_TILE name the levels' sign-off output folders.
 proc flat_design {corner} {
     set top_netlist [flat_file $::env(FLAT_TOP)/layout/final.v]
     set tile_netlist [flat_file $::env(FLAT_TILE)/layout/final.v]
-    set top_spef [flat_file $::env(FLAT_TOP)/parasitics/$corner.spef]
-    set tile_spef [flat_file $::env(FLAT_TILE)/parasitics/$corner.spef]
+    flat_file $::env(FLAT_TOP)/parasitics/$corner.spef
+    flat_file $::env(FLAT_TILE)/parasitics/$corner.spef
     flat_liberty $corner
     read_verilog $tile_netlist
     read_verilog $top_netlist
     link_design besra_tc
-    set tiles [lsort [lmap cell [get_cells -filter "ref_name == besra_tile" *] { get_full_name $cell }]]
+    set tiles [flat_tiles]
     if {[llength $tiles] != 8} {
         flat_fail "[llength $tiles] tile instances in the top, not 8"
-    }
-    read_spef $top_spef
-    foreach tile $tiles {
-        read_spef -path $tile $tile_spef
     }
     return $tiles
 }
 
-# CONSTRAINTS
+proc flat_tiles {} {
+    lsort [lmap cell [get_cells -filter "ref_name == besra_tile" *] { get_full_name $cell }]
+}
+
+# TILE PARASITICS FOR THE FLAT DESIGN
+# Where a net crosses a tile pin, the timer joins the top's network and the
+# tile's at the pin's node and keeps only the top's capacitance there. The
+# tile's extraction puts much of a port net's capacitance on the port node
+# itself (10.1 of 11.3 fF on sum_data[3]), so the flat design lost it. The
+# copy read here moves every capacitance of a port node to a node of its own,
+# joined to the port by 1 mOhm.
+proc flat_tile_spef {corner} {
+    set original [flat_file $::env(FLAT_TILE)/parasitics/$corner.spef]
+    set folder [file join $::env(FLAT_BUILD) parasitics]
+    file mkdir $folder
+    set copy $folder/besra_tile_$corner.spef
+    if {[file exists $copy] && [file mtime $copy] >= [file mtime $original]} {
+        return $copy
+    }
+    set in [open $original]
+    set lines [split [read $in] \n]
+    close $in
+
+    # Each port's net, so that a coupling to another net's port follows that
+    # port to its new node.
+    set port_node [dict create]
+    set net ""
+    foreach line $lines {
+        if {[string match {\*D_NET *} $line]} {
+            set net [lindex $line 1]
+        } elseif {[string match {\*P *} $line]} {
+            dict set port_node [lindex $line 1] $net:900000
+        }
+    }
+    if {![dict size $port_node]} {
+        flat_fail "no port in $original"
+    }
+
+    set out [open $copy.[pid] w]
+    set section ""
+    set ports {}
+    set moved 0
+    foreach line $lines {
+        set fields [regexp -all -inline {\S+} $line]
+        switch -glob -- [lindex $fields 0] {
+            "\*D_NET" { set section conn; set ports {}; set last 0 }
+            "\*CONN" { set section conn }
+            "\*CAP" { set section cap }
+            "\*RES" { set section res }
+            "\*P" { if {$section eq "conn"} { lappend ports [lindex $fields 1] } }
+            "\*END" {
+                if {[llength $ports]} {
+                    if {$section ne "res"} {
+                        puts $out "*RES"
+                        set last 0
+                    }
+                    foreach port $ports {
+                        puts $out "[incr last] $port [dict get $port_node $port] 0.001"
+                    }
+                }
+                set section ""
+            }
+            default {
+                if {$section in {cap res} && [string is integer -strict [lindex $fields 0]]} {
+                    set last [lindex $fields 0]
+                    if {$section eq "cap"} {
+                        set changed 0
+                        foreach position [lrange {1 2} 0 [expr {[llength $fields] - 3}]] {
+                            set node [lindex $fields $position]
+                            if {[dict exists $port_node $node]} {
+                                lset fields $position [dict get $port_node $node]
+                                set changed 1
+                            }
+                        }
+                        if {$changed} {
+                            incr moved
+                            set line [join $fields " "]
+                        }
+                    }
+                }
+            }
+        }
+        puts $out $line
+    }
+    close $out
+    if {!$moved} {
+        flat_fail "no capacitance on a port node of $original"
+    }
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
+# CONSTRAINTS AND PARASITICS
 # Clocks are propagated through the built trees, so the port budgets follow
-# the mean clock arrival. The top's parasitics are read again after the
-# constraints, because a load set after read_spef is not timed until then.
+# the mean clock arrival. The parasitics are read once, after the constraints,
+# so that the loads set there are timed. The top's come first: a tile's read
+# after them joins each net across a tile pin, where a second read of the
+# top's would drop the tile's part of it.
 proc flat_constraints {mode corner} {
     set ::clock_tree_built 1
     read_sdc [flat_file flow/besra_tc/$mode.sdc]
     set_propagated_clock [all_clocks]
-    read_spef $::env(FLAT_TOP)/parasitics/$corner.spef
+    read_spef [flat_file $::env(FLAT_TOP)/parasitics/$corner.spef]
+    set tile_spef [flat_tile_spef $corner]
+    foreach tile [flat_tiles] {
+        read_spef -path $tile $tile_spef
+    }
 }
 
 # Drivers of loaded nets that have no parasitics. Unloaded outputs, such as
