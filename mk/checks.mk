@@ -123,6 +123,15 @@ check-seam-fault:
 	        echo "seam_fault: PASS the seam check fails with $(CHECK_SEAM_FAULT_PIN) moved by one track"; \
 	    else echo "seam_fault: FAIL the seam check did not fail on the moved pin"; exit 1; fi
 
+# HOLD BEHIND THE TILES
+# A measurement, not a check: hold at FF of the top's ends behind a tile,
+# through the tile's view against the flat design. The top takes no extra hold
+# margin on those ends while the two agree within its ECO margin.
+view-hold-ends:
+	$(PYTHON) scripts/view_hold_ends.py --top $(CHECK_TOP) --tile $(CHECK_TILE) --tile-views $(CHECK_VIEWS) \
+	    --build $(CHECKS_BUILD)/view_hold_ends --threads $(CHECK_THREADS)
+.PHONY: view-hold-ends
+
 # ALL
 # One check after another, so that none takes more than its share of
 # threads; every check runs even after one has failed.

@@ -87,13 +87,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # end, stepped up to the need, against about two buffers an end from the
 # router's repair (1,689 cells for 803 ends at the clock tree on one layout).
 set hold_cost_ports 1
-# Paths that start in a tile are timed here through the tile's Liberty view,
-# whose clock-to-output arcs at FF come out later than the flat design times
-# them: on one layout, u_tile_4/t9_result[13] to u_drain.capture_data[141]
-# read +19.7 ps of hold through the view and -6.4 ps flat (make
-# check-flat-timing), a difference of 26.1 ps. Ends whose worst path starts
-# in a tile must therefore meet the hold margin plus this much (ps).
-set hold_block_margin {besra_tile 30}
+# Ends behind a tile take the common hold margin. Timed through the tile's
+# view at FF, their hold slack lies within 2.0 ps of the flat design's on
+# release 1.2's layout (make view-hold-ends).
 # The tiles take their band inputs as arriving no earlier than their minimum
 # input delays and 8 ps of margin after the mean clock arrival at their
 # registers (flow/besra_tile/band_inputs.tcl, check-tile-inputs). The tiles'
