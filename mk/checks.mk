@@ -18,7 +18,7 @@ CHECK_BANK_MODEL := tb/models/fakeram_256x64.v
 
 # The floorplan checks read each level's placed DEF of the same build; their
 # rules stand with the flow's.
-PROJECT_CHECKS := flat-timing tile-inputs tile-inputs-fault clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports scan-shift seam seam-fault \
+PROJECT_CHECKS := flat-timing tile-inputs tile-inputs-fault clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports liberty-ports-fault scan-shift seam seam-fault \
     floorplan-besra_tile floorplan-besra_tc
 
 .PHONY: checks $(addprefix check-,$(PROJECT_CHECKS))
@@ -87,12 +87,33 @@ check-ir-drop:
 
 # VIEWS
 # Each level's Liberty views against its own routed layout, the top with the
-# tile views of the same corner.
+# tile views of the same corner, at a transition of 0 and in use. In use the
+# tile takes the slews that the top gives at its pins, and the top the
+# transitions that the integration notes give under Hand-off folder,
+# Transitions at the pins (ps by corner).
+# check-liberty-ports-fault reads the tile's FF view with 15 ps more on every
+# entry away from a clock transition of 0, and passes only when the check
+# then fails in use and still passes at 0.
 CHECK_TOP_VIEWS ?= build/besra_tc/views
+CHECK_CLOCK_TRANSITION ?= SS:100 TT:60 FF:45
+CHECK_INPUT_TRANSITION ?= SS:65 TT:40 FF:30
+CHECK_PORTS_FAULT ?= besra_tile:FF:15
+LIBERTY_PORTS = $(PYTHON) scripts/liberty_ports.py --tile $(CHECK_TILE) --tile-views $(CHECK_VIEWS) \
+    --top $(CHECK_TOP) --top-views $(CHECK_TOP_VIEWS) --clock-transition '$(CHECK_CLOCK_TRANSITION)' \
+    --input-transition '$(CHECK_INPUT_TRANSITION)' --jobs $(CHECK_THREADS)
 
 check-liberty-ports:
-	$(call check_log,liberty_ports,$(PYTHON) scripts/liberty_ports.py --tile $(CHECK_TILE) --tile-views $(CHECK_VIEWS) \
-	    --top $(CHECK_TOP) --top-views $(CHECK_TOP_VIEWS) --build $(CHECKS_BUILD)/liberty_ports --jobs $(CHECK_THREADS))
+	$(call check_log,liberty_ports,$(LIBERTY_PORTS) --build $(CHECKS_BUILD)/liberty_ports)
+
+check-liberty-ports-fault:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(LIBERTY_PORTS) --build $(CHECKS_BUILD)/liberty_ports_fault --fault $(CHECK_PORTS_FAULT) \
+	    > $(CHECKS_BUILD)/liberty_ports_fault.log 2>&1; \
+	    status=$$?; cat $(CHECKS_BUILD)/liberty_ports_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q '^liberty_ports: FAIL at a transition of 0 largest .* with 0 faults, in use largest .* with [1-9][0-9]* faults, over 12 of 12 views' \
+	        $(CHECKS_BUILD)/liberty_ports_fault.log; then \
+	        echo "liberty_ports_fault: PASS the check fails in use and passes at 0 with the view shifted ($(CHECK_PORTS_FAULT) ps)"; \
+	    else echo "liberty_ports_fault: FAIL the check did not fail in use alone with the view shifted ($(CHECK_PORTS_FAULT) ps)"; exit 1; fi
 
 # SCAN
 check-scan-shift:

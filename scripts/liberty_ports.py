@@ -21,8 +21,13 @@ def numbers(text):
     return values
 
 
-def table_value(group, templates, point):
-    """The table interpolated (or extrapolated) at point, {variable: value}."""
+def table_value(group, templates, point, shift=0.0, clock_variable=None):
+    """The table interpolated (or extrapolated) at point, {variable: value}.
+
+    shift (ps) is added to every entry whose index of clock_variable is above
+    0, which gives a view that is right at an ideal clock edge and wrong in
+    use.
+    """
     if group["name"] not in templates and group["name"] != "scalar":
         raise ValueError(f"table of unknown template {group['name']}")
     template = templates.get(group["name"], {})
@@ -42,6 +47,15 @@ def table_value(group, templates, point):
     if "values" not in group["attrs"]:
         raise ValueError(f"table of template {group['name']} has no values")
     values = numbers(group["attrs"]["values"])
+    if shift:
+        width = len(indices[1][1]) if len(indices) == 2 else 1
+        for position, (variable, index) in enumerate(indices):
+            if variable != clock_variable:
+                continue
+            for i in range(len(values)):
+                row = i // width if position == 0 else i % width
+                if row < len(index) and index[row] > 0:
+                    values[i] += shift
     if not indices:
         if len(values) != 1:
             raise ValueError(f"scalar table with {len(values)} values")
@@ -67,13 +81,20 @@ def interpolate(index, values, at):
             return values[i] + (values[i + 1] - values[i]) * (at - low) / (high - low)
 
 
-def view_figures(path, loads):
+def view_figures(path, loads, transitions, shift=0.0):
     """The figures {(kind, port, edge): ps}, each arc's clock, the pins and the faults of one view.
 
-    Every arc is read at an ideal clock and data edge, the way the view is
-    written, and an output's arc at its load in the layout's constraints plus
-    the view's own pin capacitance, as a timer adds them.
+    Every arc is read at the transitions {port: {edge: ps}} that the layout
+    was timed at, an output's arc at its load in the layout's constraints
+    plus the view's own pin capacitance, as a timer adds them. A setup or
+    hold table takes the clock's transition as related_pin_transition, and a
+    clock-to-output table as input_net_transition.
     """
+    def transition(port, edge):
+        if port not in transitions or edge not in transitions[port]:
+            raise ValueError(f"the layout gives no {edge} transition at {port}")
+        return transitions[port][edge]
+
     library = parse_groups(read_text(path))["groups"][0]
     templates = {group["name"]: group["attrs"] for group in library["groups"] if group["kind"] == "lu_table_template"}
     cells = [group for group in library["groups"] if group["kind"] == "cell"]
@@ -105,21 +126,25 @@ def view_figures(path, loads):
             tables = {group["kind"]: group for group in timing["groups"]}
             try:
                 if kind in ("setup_rising", "hold_rising"):
-                    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
                     sides = [("setup" if kind == "setup_rising" else "hold", edge, table)
                              for edge, table in (("rise", "rise_constraint"), ("fall", "fall_constraint"))]
+                    points = {edge: {"related_pin_transition": transition(clock, "rise"),
+                                     "constrained_pin_transition": transition(name, edge)} for edge in ("rise", "fall")}
+                    clock_variable = "related_pin_transition"
                 else:
                     if name not in loads:
                         faults.append(f"output {name} has an arc in the view but no load in the layout")
                         continue
-                    point = {"related_pin_transition": 0.0, "input_net_transition": 0.0,
+                    point = {"input_net_transition": transition(clock, "rise"),
                              "total_output_net_capacitance": loads[name] + float(pin["attrs"].get("capacitance", 0.0))}
+                    points = {"rise": point, "fall": point}
+                    clock_variable = "input_net_transition"
                     sides = [(side, edge, table) for side in ("late", "early")
                              for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall"))]
                 for side, edge, table in sides:
                     if table not in tables:
                         continue
-                    value = table_value(tables[table], templates, point)
+                    value = table_value(tables[table], templates, points[edge], shift, clock_variable)
                     key = (side, name, edge)
                     if clocks.setdefault(key, clock) != clock:
                         faults.append(f"{side} of {name} ({edge}) has arcs to {clocks[key]} and {clock}")
@@ -143,12 +168,13 @@ def view_figures(path, loads):
 
 def layout_figures(path):
     """The figures, the ports by direction, the outputs' loads, the ports by kind (constant, unused or clock),
-    and the slack of each input edge that only a set_max_delay bound times."""
+    the slack of each input edge that only a set_max_delay bound times, and each input's transitions."""
     figures = {}
     ports = {}
     loads = {}
     special = {}
     bounds = {}
+    transitions = {}
     with open(path) as handle:
         for line in handle:
             kind, port, edge, value = line.rstrip("\n").split("\t")
@@ -160,13 +186,15 @@ def layout_figures(path):
                 loads[port] = float(value)
             elif kind == "bound":
                 bounds[(port, edge)] = float(value)
+            elif kind == "transition":
+                transitions.setdefault(port, {})[edge] = float(value)
             elif kind in ("setup", "hold", "late", "early"):
                 figures[(kind, port, edge)] = float(value)
             else:
                 raise ValueError(f"{path}: unknown line {line.strip()!r}")
-    if not figures or not ports:
+    if not figures or not ports or not transitions:
         raise ValueError(f"{path} is empty")
-    return figures, ports, loads, special, bounds
+    return figures, ports, loads, special, bounds, transitions
 
 
 # LAYOUT SESSIONS
@@ -179,8 +207,9 @@ def run_sessions(sessions, jobs):
         while waiting and len(running) < jobs:
             name = waiting.pop(0)
             environment, log_path = sessions[name]
-            if os.path.exists(environment["PORTS_OUT"]):
-                os.remove(environment["PORTS_OUT"])
+            for output in ("PORTS_OUT", "PORTS_PIN_SLEWS"):
+                if output in environment and os.path.exists(environment[output]):
+                    os.remove(environment[output])
             log = open(log_path, "w")
             running[name] = (subprocess.Popen(["sta", "-no_splash", "-threads", "1", "-exit", script],
                                               stdout=log, stderr=subprocess.STDOUT, env=environment), log)
@@ -192,15 +221,15 @@ def run_sessions(sessions, jobs):
 
 
 # COMPARISON
-def compare(level, corner, view_path, layout_path, log_path):
-    """The faults, misses (difference, text), summary lines and the worst (difference, key) of one view."""
+def compare(label, view_path, layout_path, log_path, shift=0.0):
+    """The faults, misses (difference, text), summary lines and the worst (difference, key) of one view,
+    read at the transitions that the layout was timed at."""
     faults = []
     misses = []
     lines = []
-    label = f"{level} {corner}"
     try:
-        layout, ports, loads, special, bounds = layout_figures(layout_path)
-        view, clocks, directions, view_faults = view_figures(view_path, loads)
+        layout, ports, loads, special, bounds, transitions = layout_figures(layout_path)
+        view, clocks, directions, view_faults = view_figures(view_path, loads, transitions, shift)
     except (OSError, ValueError, KeyError, IndexError) as error:
         return [f"{label}: {error} (see {log_path})"], [], [], None
     faults += [f"{label}: {fault}" for fault in view_faults]
@@ -249,6 +278,13 @@ def compare(level, corner, view_path, layout_path, log_path):
         return faults, misses, lines, None
     lines.append(f"{label}: {len(view)} figures in the view, {len(layout)} from the layout, {compared} compared, "
                  f"largest difference {worst[0]:+.1f} ps ({worst[1][0]} {worst[1][1]} {worst[1][2]})")
+    groups = (("clock pins", [value for port, kind in special.items() if kind == "clock"
+                              for value in transitions.get(port, {}).values()]),
+              ("other inputs", [value for port, edges in transitions.items() if port not in special
+                                for value in edges.values()]))
+    if any(value for _, values in groups for value in values):
+        lines.append("    at transitions of " + " and ".join(f"{min(values):.1f} to {max(values):.1f} ps on the {text}"
+                                                            for text, values in groups if values))
     for kind in ("setup", "hold", "late", "early"):
         if kind in worst_by_kind:
             difference, key = worst_by_kind[kind]
@@ -269,67 +305,119 @@ def compare(level, corner, view_path, layout_path, log_path):
     return faults, misses, lines, worst
 
 
+def corner_figures(text, option):
+    """{corner: ps} from 'SS:100 TT:60 FF:45', which must name every corner once."""
+    figures = {}
+    for item in text.split():
+        corner, _, value = item.partition(":")
+        if corner not in CORNERS or corner in figures:
+            raise SystemExit(f"liberty_ports: FAIL {option} {text!r} names {corner!r} twice or no corner")
+        try:
+            figures[corner] = float(value)
+        except ValueError:
+            raise SystemExit(f"liberty_ports: FAIL {option} {text!r} gives no figure for {corner}")
+    if set(figures) != set(CORNERS):
+        raise SystemExit(f"liberty_ports: FAIL {option} {text!r} does not give every corner of {' '.join(CORNERS)}")
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="the tile's sign-off output, with layout and parasitics")
     parser.add_argument("--tile-views", required=True, help="folder of besra_tile_ss.lib, _tt.lib and _ff.lib")
     parser.add_argument("--top", required=True, help="the top's sign-off output, with layout and parasitics")
     parser.add_argument("--top-views", required=True, help="folder of besra_tc_ss.lib, _tt.lib and _ff.lib")
+    parser.add_argument("--clock-transition", required=True, metavar="'SS:PS TT:PS FF:PS'",
+                        help="transition at the macro's clock pins in use, as the integration notes state")
+    parser.add_argument("--input-transition", required=True, metavar="'SS:PS TT:PS FF:PS'",
+                        help="transition at the macro's other inputs in use, as the integration notes state")
+    parser.add_argument("--fault", metavar="LEVEL:CORNER:PS",
+                        help="read that view with PS added to every table entry away from a clock transition of 0")
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.build, exist_ok=True)
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    clock_transition = corner_figures(args.clock_transition, "--clock-transition")
+    input_transition = corner_figures(args.input_transition, "--input-transition")
+    fault = None
+    if args.fault:
+        level, corner, shift = args.fault.split(":")
+        fault = (level, corner, float(shift))
 
     # ROUTED LAYOUTS AT EACH CORNER
-    # One session for each level and corner, so that no corner takes
-    # another's delays.
+    # One session for each level, corner and point, so that no corner takes
+    # another's delays. The top in use also writes the slews at the tiles'
+    # pins, so the tile is timed in use after it.
     levels = {"besra_tile": (args.tile, args.tile_views), "besra_tc": (args.top, args.top_views)}
-    sessions = {}
-    for level, (signoff, _) in levels.items():
-        for corner in CORNERS:
-            name = f"{level}_{corner}"
-            environment = dict(os.environ, PORTS_LEVEL=level, PORTS_CORNER=corner, FLAT_BUILD=args.build,
-                               PORTS_NETLIST=os.path.join(signoff, "layout", "final.v"),
-                               PORTS_SPEF=os.path.join(signoff, "parasitics", f"{corner}.spef"),
-                               PORTS_SDC=os.path.join(root, "flow", level, "func.sdc"),
-                               PORTS_TILE_VIEWS=args.tile_views,
-                               PORTS_OUT=os.path.join(args.build, f"{name}.tsv"))
-            sessions[name] = (environment, os.path.join(args.build, f"{name}.log"))
-    run_sessions(sessions, args.jobs)
+    points = ("at a transition of 0", "in use")
+
+    def session_name(level, corner, point):
+        return f"{level}_{corner}" + ("_in_use" if point == "in use" else "")
+
+    def session(level, corner, point, **extra):
+        name = session_name(level, corner, point)
+        signoff = levels[level][0]
+        environment = {key: value for key, value in os.environ.items() if not key.startswith("PORTS_")}
+        environment.update(PORTS_LEVEL=level, PORTS_CORNER=corner, FLAT_BUILD=args.build,
+                           PORTS_NETLIST=os.path.join(signoff, "layout", "final.v"),
+                           PORTS_SPEF=os.path.join(signoff, "parasitics", f"{corner}.spef"),
+                           PORTS_SDC=os.path.join(root, "flow", level, "func.sdc"),
+                           PORTS_TILE_VIEWS=args.tile_views,
+                           PORTS_OUT=os.path.join(args.build, f"{name}.tsv"), **extra)
+        return name, (environment, os.path.join(args.build, f"{name}.log"))
+
+    pin_slews = {corner: os.path.join(args.build, f"besra_tile_{corner}_pin_slews.tsv") for corner in CORNERS}
+    first = dict(session(level, corner, points[0]) for level in levels for corner in CORNERS)
+    first.update(session("besra_tc", corner, "in use", PORTS_CLOCK_TRANSITION=str(clock_transition[corner]),
+                         PORTS_INPUT_TRANSITION=str(input_transition[corner]), PORTS_PIN_SLEWS=pin_slews[corner])
+                 for corner in CORNERS)
+    run_sessions(first, args.jobs)
+    run_sessions(dict(session("besra_tile", corner, "in use", PORTS_TRANSITIONS=pin_slews[corner])
+                      for corner in CORNERS), args.jobs)
 
     # COMPARISON
-    faults = []
-    misses = []
-    worst = (0.0, None)
+    faults = {point: [] for point in points}
+    worst = {point: (0.0, None) for point in points}
     compared = 0
-    for level, (_, views) in levels.items():
-        for corner in CORNERS:
-            name = f"{level}_{corner}"
-            view_path = os.path.join(views, f"{level}_{corner.lower()}.lib")
-            found, missed, lines, corner_worst = compare(level, corner, view_path,
-                                                         os.path.join(args.build, f"{name}.tsv"),
-                                                         os.path.join(args.build, f"{name}.log"))
-            faults += found
-            misses += missed
-            for line in lines:
-                print(line)
-            if corner_worst is not None:
-                compared += 1
-                if worst[1] is None or abs(corner_worst[0]) >= abs(worst[0]):
-                    worst = (corner_worst[0], (level, corner) + corner_worst[1])
-    faults += [text for _, text in sorted(misses, reverse=True)]
-    for fault in faults[:40]:
-        print(fault)
-    if len(faults) > 40:
-        print(f"and {len(faults) - 40} more")
-    expected = len(levels) * len(CORNERS)
-    verdict = "FAIL" if faults or compared != expected else "PASS"
-    figure = (f"largest difference {worst[0]:+.1f} ps ({' '.join(worst[1][:3])} {worst[1][3]} {worst[1][4]})"
-              if worst[1] else "no comparison")
-    print(f"liberty_ports: {verdict} {figure} over {compared} of {expected} views (at most {TOLERANCE_PS:.0f} ps), "
-          f"{len(faults)} faults, {time.time() - started:.0f} s")
+    for point in points:
+        misses = []
+        for level, (_, views) in levels.items():
+            for corner in CORNERS:
+                name = session_name(level, corner, point)
+                label = f"{level} {corner}" + (" in use" if point == "in use" else "")
+                view_path = os.path.join(views, f"{level}_{corner.lower()}.lib")
+                shift = fault[2] if fault and fault[:2] == (level, corner) else 0.0
+                found, missed, lines, corner_worst = compare(label, view_path,
+                                                             os.path.join(args.build, f"{name}.tsv"),
+                                                             os.path.join(args.build, f"{name}.log"), shift)
+                faults[point] += found
+                misses += missed
+                for line in lines:
+                    print(line)
+                if corner_worst is not None:
+                    compared += 1
+                    if worst[point][1] is None or abs(corner_worst[0]) >= abs(worst[point][0]):
+                        worst[point] = (corner_worst[0], (level, corner) + corner_worst[1])
+        faults[point] += [text for _, text in sorted(misses, reverse=True)]
+    shown = [text for point in points for text in faults[point]]
+    for text in shown[:40]:
+        print(text)
+    if len(shown) > 40:
+        print(f"and {len(shown) - 40} more")
+    expected = len(levels) * len(CORNERS) * len(points)
+    verdict = "FAIL" if shown or compared != expected else "PASS"
+    figures = []
+    for point in points:
+        difference, key = worst[point]
+        arc = f"{difference:+.1f} ps ({' '.join(key[:3])} {key[3]} {key[4]})" if key else "none"
+        figures.append(f"{point} largest {arc} with {len(faults[point])} faults")
+    if fault:
+        print(f"liberty_ports: the view of {fault[0]} at {fault[1]} is read with {fault[2]:+.1f} ps on every entry "
+              f"away from a clock transition of 0")
+    print(f"liberty_ports: {verdict} {', '.join(figures)}, over {compared} of {expected} views "
+          f"(at most {TOLERANCE_PS:.0f} ps), {time.time() - started:.0f} s")
     return 0 if verdict == "PASS" else 1
 
 

@@ -35,16 +35,16 @@ if {[info exists ::env(PORTS_CLOCKS)] && $::env(PORTS_CLOCKS) eq "ideal"} {
 puts "liberty_ports: constraints read after [expr {[clock seconds] - $started}] s"
 
 # PORT CONDITIONS
-# As the views are written: ideal drivers at the inputs, so the clock and
-# the data reach the pins with no slew, and the constraints' loads at the
-# outputs. The views carry neither derates nor uncertainty, which the level
+# Ideal drivers at the inputs, so the clock and the data reach the pins with
+# no slew unless a transition in use is given below, and the constraints'
+# loads at the outputs. The views carry neither derates nor uncertainty, which the level
 # above adds where it uses them, so both are left out here too. Ports that
 # the mode holds constant have no timing.
 # Every data port counts from a clk_core edge. At the top the two clocks are
 # edge-aligned and clk_fabric has twice the period, so a setup check to
 # either clock spans one core period and a hold check is at the same edge,
 # which leaves each figure as it is against the port's own clock.
-set_drive 0 [all_inputs]
+
 set data_inputs {}
 set constant {}
 set unused {}
@@ -54,6 +54,7 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+
 foreach port [all_inputs] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
@@ -71,6 +72,63 @@ foreach port [all_inputs] {
     }
     lappend data_inputs $port
 }
+
+# TRANSITIONS IN USE
+# PORTS_TRANSITIONS gives a rise and a fall transition (ps) for each input
+# of the tile, the slews that the top's routed timing gives at its pins, and
+# PORTS_CLOCK_TRANSITION and PORTS_INPUT_TRANSITION give one for the
+# macro's clock pins and one for its other inputs. Without them every input
+# has an ideal edge. A timed input without a transition fails the run; an
+# input held constant keeps 0. Every input's transition is listed with the
+# figures, so that the view is read at the same point.
+set transitions [dict create]
+foreach port [all_inputs] {
+    dict set transitions [get_full_name $port] {0 0}
+}
+if {[info exists ::env(PORTS_TRANSITIONS)]} {
+    set in [open [flat_file $::env(PORTS_TRANSITIONS)]]
+    set given {}
+    foreach line [split [string trim [read $in]] \n] {
+        set fields [split $line \t]
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]
+            || ![string is double -strict [lindex $fields 2]]} {
+            flat_fail "unparsed line '$line' in $::env(PORTS_TRANSITIONS)"
+        }
+        lassign $fields name rise fall
+        if {![dict exists $transitions $name]} {
+            flat_fail "$::env(PORTS_TRANSITIONS) names $name, which is no input of $level"
+        }
+        dict set transitions $name [list $rise $fall]
+        lappend given $name
+    }
+    close $in
+    foreach name [concat $clock_ports [lmap port $data_inputs { get_full_name $port }]] {
+        if {$name ni $given} {
+            flat_fail "$::env(PORTS_TRANSITIONS) gives no transition at $name"
+        }
+    }
+} elseif {[info exists ::env(PORTS_CLOCK_TRANSITION)] || [info exists ::env(PORTS_INPUT_TRANSITION)]} {
+    foreach variable {PORTS_CLOCK_TRANSITION PORTS_INPUT_TRANSITION} {
+        if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+            flat_fail "$variable is not set to a transition"
+        }
+    }
+    foreach name [dict keys $transitions] {
+        set value [expr {$name in $clock_ports ? $::env(PORTS_CLOCK_TRANSITION) : $::env(PORTS_INPUT_TRANSITION)}]
+        dict set transitions $name [list $value $value]
+    }
+}
+# A drive resistance overrides an input transition in the timer, even a
+# resistance of 0, so a port in use gets its transition alone.
+dict for {name pair} $transitions {
+    if {$pair eq {0 0}} {
+        set_drive 0 [get_ports $name]
+    } else {
+        set_input_transition -rise [lindex $pair 0] [get_ports $name]
+        set_input_transition -fall [lindex $pair 1] [get_ports $name]
+    }
+}
+
 set_input_delay 0 -clock clk_core $data_inputs
 set_output_delay 0 -clock clk_core [all_outputs]
 set_clock_uncertainty 0 [all_clocks]
@@ -125,6 +183,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
 foreach name $clock_ports {
     puts $out "clock\t$name\t-\t0"
 }
+dict for {name pair} $transitions {
+    puts $out "transition\t$name\trise\t[lindex $pair 0]"
+    puts $out "transition\t$name\tfall\t[lindex $pair 1]"
+}
 foreach name $constant {
     puts $out "constant\t$name\t-\t0"
 }
@@ -161,5 +223,41 @@ foreach port [all_outputs] {
     }
 }
 close $out
+
+# SLEWS AT THE TILES' PINS
+# The largest slew over the eight tiles at each input pin of the tile, its
+# clock pin included, rise and fall in ps. A pin without both is left out,
+# and the tile's session then fails on it unless its own mode holds it
+# constant.
+if {[info exists ::env(PORTS_PIN_SLEWS)]} {
+    set slews [dict create]
+    set tiles [get_cells -filter "ref_name == besra_tile" *]
+    if {[llength $tiles] != 8} {
+        flat_fail "[llength $tiles] tile instances in the top, not 8"
+    }
+    foreach cell $tiles {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set name [get_property $pin name]
+            foreach edge {rise fall} {
+                set value [get_property $pin slew_max_$edge]
+                if {$value eq "" || abs($value) > 1e20} continue
+                if {![dict exists $slews $name $edge] || $value > [dict get $slews $name $edge]} {
+                    dict set slews $name $edge $value
+                }
+            }
+        }
+    }
+    if {![dict size $slews]} {
+        flat_fail "no slew at the pins of a tile"
+    }
+    set pin_out [open $::env(PORTS_PIN_SLEWS).partial w]
+    dict for {name edges} $slews {
+        if {[dict exists $edges rise] && [dict exists $edges fall]} {
+            puts $pin_out [format "%s\t%.3f\t%.3f" $name [dict get $edges rise] [dict get $edges fall]]
+        }
+    }
+    close $pin_out
+    file rename -force $::env(PORTS_PIN_SLEWS).partial $::env(PORTS_PIN_SLEWS)
+}
 file rename -force $::env(PORTS_OUT).partial $::env(PORTS_OUT)
 puts "liberty_ports: figures of $level at $corner written to $::env(PORTS_OUT) after [expr {[clock seconds] - $started}] s"
