@@ -515,3 +515,38 @@ abstract ``fakeram_256x64`` model, which has one typical Liberty for all
 corners and no layout, and the IR drop figures take each bank as an estimated
 2 mW. The Liberty views carry the bank paths on that model, so their port
 timing on paths that start or end at a bank is an estimate at SS and FF.
+
+Transitions at the pins
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The Liberty views give the port timing over transitions of 0 to 320 ps at
+the clock and data pins. The chip should deliver its clocks and inputs with
+transitions no larger than these:
+
+====== ============ ============
+Corner Clock pins   Other inputs
+====== ============ ============
+SS     100 ps       65 ps
+TT     60 ps        40 ps
+FF     45 ps        30 ps
+====== ============ ============
+
+The clock figures start from the sign-off limit of 60 ps on the clock slew
+at registers' clock pins at TT, which the chip's tree is taken to meet at
+the macro's clock pins too. A BUFx2_ASAP7_75t_R stage that gives 60 ps at TT
+(into 13.0 fF) gives 96.7 ps at SS and 41.1 ps at FF, rounded up to 5 ps. The
+input figures follow the macro's constraints, which drive every input with a
+BUFx2_ASAP7_75t_R. Into the largest input pin of the views that a mode times
+(``scan_in[32]``, 8.1 fF) it gives 62.8, 39.1 and 26.9 ps at SS, TT and FF,
+rounded up the same way. ``test_mode`` (15.9 fF) is held constant in both
+modes.
+
+``make check-liberty-ports`` compares every arc of the views with the routed
+macro's own analysis at each corner twice, with ideal edges at every pin and
+in use. In use the macro's views are read and the top is timed at the
+transitions above (make variables ``CHECK_CLOCK_TRANSITION`` and
+``CHECK_INPUT_TRANSITION``), and the tile's views and the tile at the
+largest slew over the eight tiles that the top's routed timing gives at each
+tile pin. ``make check-liberty-ports-fault`` reads the tile's FF view with
+15 ps added to every entry away from a clock transition of 0, and passes only
+when the check then fails in use and still passes at a transition of 0.
