@@ -37,14 +37,13 @@ puts "liberty_ports: constraints read after [expr {[clock seconds] - $started}] 
 # PORT CONDITIONS
 # Ideal drivers at the inputs, so the clock and the data reach the pins with
 # no slew unless a transition in use is given below, and the constraints'
-# loads at the outputs. The views carry neither derates nor uncertainty, which the level
-# above adds where it uses them, so both are left out here too. Ports that
-# the mode holds constant have no timing.
+# loads at the outputs. The views carry neither derates nor uncertainty,
+# which the level above adds where it uses them, so both are left out here
+# too. Ports that the mode holds constant have no timing.
 # Every data port counts from a clk_core edge. At the top the two clocks are
 # edge-aligned and clk_fabric has twice the period, so a setup check to
 # either clock spans one core period and a hold check is at the same edge,
 # which leaves each figure as it is against the port's own clock.
-
 set data_inputs {}
 set constant {}
 set unused {}
