@@ -550,3 +550,8 @@ largest slew over the eight tiles that the top's routed timing gives at each
 tile pin. ``make check-liberty-ports-fault`` reads the tile's FF view with
 15 ps added to every entry away from a clock transition of 0, and passes only
 when the check then fails in use and still passes at a transition of 0.
+
+On release 1.2's final layouts the largest difference in use is 5.0 ps on
+the tile's views (late ``scan_out[2]``, SS) and 1.2 ps on the core's views
+(late ``result_data[45]``, SS), where at a transition of 0 it is 5.1 and
+1.2 ps.
