@@ -21,13 +21,14 @@ proc remove_unloaded_net {net} {
 
 # Each input pin whose slew is over its limit on the routed estimate gets a
 # buffer halfway along the wire from its driver, which cuts the wire's delay
-# to about a quarter.
+# to about a quarter. A block's pins are bus bits, and lie far from the
+# block's origin, so the halfway point is taken to the pin's own shapes.
 proc split_slow_wires {buffer {kept_layers ""}} {
     with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
     set block [ord::get_db_block]
     set split 0
     foreach line [split $text \n] {
-        if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+        if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
         set inst [$block findInst [string map {\\ {}} $inst_name]]
         if {$inst eq "NULL"} continue
         set term [$inst findITerm $pin_name]
@@ -36,7 +37,10 @@ proc split_slow_wires {buffer {kept_layers ""}} {
         set driver [net_driver $net]
         if {$driver eq ""} continue
         lassign [$driver getLocation] x0 y0
-        lassign [$inst getLocation] x1 y1
+        lassign [$term getAvgXY] found x1 y1
+        if {!$found} {
+            lassign [$inst getLocation] x1 y1
+        }
         set units [$block getDbUnitsPerMicron]
         # A net that repair may not touch (the stream pass bus) is split all
         # the same, and both halves keep the mark and the layers given.
