@@ -96,10 +96,15 @@ set hold_cost_ports 1
 # views do not carry that budget, and on one layout the top's repair, which
 # reads them, delivered vec_* at 22.0 ps against the 29 ps that it asks. So
 # after each hold repair the top holds each group to it at FF
-# (deliver_block_inputs), with a guard for the routes that follow.
+# (deliver_block_inputs), with a guard. The guard covers the routes that
+# follow and the clock: the flow takes a tile's registers as clocked at its
+# pin plus the tile's own mean, while the flat design, whose tile clock pins
+# carry their extracted capacitance and see the top's slew, clocked tile 5's
+# registers 5.6 ps later on one layout. There load_* met the flow's budget by
+# 0.4 ps and missed check-tile-inputs by 0.5 ps with a guard of 3 ps.
 source $level_dir/../besra_tile/band_inputs.tcl
 source $tile_views/besra_tile_clock_ff.tcl
-set band_input_guard 3                 ;# ps
+set band_input_guard 8                 ;# ps
 set band_input_budgets [dict create]
 foreach pattern [dict keys $tile_input_earliest] {
     dict set band_input_budgets $pattern [expr {[tile_input_min $pattern] + $tile_input_margin + $band_input_guard}]
