@@ -9,17 +9,13 @@ result port and AXI4-Lite slave on the north and south edges. The ports and
 registers are given in the Besra-TC interface, and the behaviour in the
 Besra-TC specification.
 
-Release 1.2 (commit df0af57) changed only the hold padding; the section on
-the tiles' band inputs describes it, and its own figures are in the README
-and ``runs/release_1_2.rst`` (insertion 433.0 and 413.8 ps, skew 80.8 and
-18.9 ps, flat hold +1.9 ps, IR drop 1.268%, idle 4.6% of 119.2 mW). The other
-figures of these notes have not yet been brought to release 1.2's layouts:
-unless a figure names another run, layout figures come from the final layouts
-of the whole sign-off runs of the tile and the top (runs 14 and 15 of the run
-table: release 1.1, from one ``make signoff`` of a clean checkout of commit
-dfd9e36, with the RTL of commit 895c719), the project's own checks from those
-two runs' outputs, and pin figures from the top's LEF view and final DEF of
-those runs.
+Unless a figure names another run, the figures of these notes come from
+release 1.3 (runs 21 and 22 of the run table), the final layouts of the whole
+sign-off runs of the tile and the top from one ``make signoff`` of a clean
+checkout, whose commit the README names. The project's own checks ran on the
+outputs of those two runs (``runs/integration_figures.txt`` holds their
+lines), and pin figures come from the top's LEF view and final DEF. Release
+1.2's figures are in the README and ``runs/release_1_2.rst``.
 
 Rows of cores
 -------------
@@ -51,7 +47,7 @@ the shared edge, and over each copy alone: the pair adds no marker, and each
 of the 516 shapes on the shared edge (258 pins, each a wire and its pin shape)
 meets exactly its partner over the same span (``runs/release_1_1.rst``).
 
-Rows do not abut north to south. The north edge holds 442 pin shapes and the
+Rows do not abut north to south. The north edge holds 459 pin shapes and the
 south edge 259, all on M7 over the same span (5.2 to 278.3 um from the west
 edge), so abutted rows would join pins of unrelated nets. Between the south
 edge of one row and the north edge of the next the chip routes to these pins,
@@ -175,8 +171,8 @@ Pin              Layer Offset, um
 
 The insertion delay inside the macro is carried in the Liberty models. The
 flat analysis of the whole macro at SS (``make check-clock-insertion``) gives
-379.0 ps on ``clk_core`` with a skew of 61.0 ps, and 384.1 ps on
-``clk_fabric`` with a skew of 38.9 ps, against limits of 595 ps and 100 ps.
+390.9 ps on ``clk_core`` with a skew of 55.9 ps, and 367.9 ps on
+``clk_fabric`` with a skew of 23.8 ps, against limits of 595 ps and 100 ps.
 
 Both clocks must run during every reset, because the flops are reset through
 their data inputs.
@@ -191,8 +187,8 @@ both directions. Sign-off and the layout's repairs time every path between
 the clocks with it.
 
 The window's reserve comes from the flat timing of the whole macro, the top
-and the eight tiles each with its own parasitics, on the final layouts of
-runs 14 and 15 (``make check-flat-timing``), which takes the window's share
+and the eight tiles each with its own parasitics, on the final layouts
+(``make check-flat-timing``), which takes the window's share
 of the uncertainty out and times the offset itself. With the pins aligned,
 the worst slack of the paths between the clocks is, in ps:
 
@@ -201,10 +197,10 @@ Mode        Corner Core to    Core to    Fabric to  Fabric to
                    fabric,    fabric,    core,      core,
                    setup      hold       setup      hold
 =========== ====== ========== ========== ========== ==========
-func        SS          189.0       91.3       73.2      106.3
-func        FF          257.0       52.4      349.5       43.0
-scan_shift  SS         3689.0       91.3     3730.0      106.3
-scan_shift  FF         3757.0       52.4     3849.5       43.0
+func        SS          163.3       63.2      176.1       71.3
+func        FF          240.5       32.7      362.6       31.7
+scan_shift  SS         3663.3       63.2     3744.2       71.3
+scan_shift  FF         3740.5       32.7     3862.6       31.7
 =========== ====== ========== ========== ========== ==========
 
 The two clock pins share no part of the tree inside the macro, so an offset
@@ -212,19 +208,20 @@ between them moves these slacks ps for ps. A later ``clk_fabric`` gives the
 paths from ``clk_core`` into it more setup slack and less hold slack, and does
 the reverse to the paths from ``clk_fabric`` into ``clk_core``.
 
-* ``clk_fabric`` may arrive up to 52.4 ps late. The bound is the hold slack at
-  FF from ``u_control.last_core`` to the fabric side's ``u_regs.row_copy``.
-  The setup slack back into ``clk_core``, 73.2 ps at SS
-  (``u_regs.start_toggle`` to ``u_issue.job_table[47]``), allows more.
-* ``clk_fabric`` may arrive up to 43.0 ps early. The bound is the hold slack at
-  FF from the fill port's capture register (``u_fill.capture_data[205]``, on
-  ``clk_fabric``) to its entry store (``u_fill.entry_data[3][205]``, on
-  ``clk_core``). The setup slack into ``clk_fabric``, 189.0 ps at SS, allows
-  more.
+* ``clk_fabric`` may arrive up to 32.7 ps late. The bound is the hold slack at
+  FF from ``u_control.done`` to the fabric side's ``u_regs.status_copy[2]``.
+  The setup slack back into ``clk_core``, 176.1 ps at SS
+  (``u_regs.start_toggle`` to ``u_control.busy``), allows more.
+* ``clk_fabric`` may arrive up to 31.7 ps early. The bound is the hold slack at
+  FF from the fill port's capture register (``u_fill.capture_data[117]``, on
+  ``clk_fabric``) to its entry store (``u_fill.entry_data[2][117]``, on
+  ``clk_core``). The setup slack into ``clk_fabric``, 163.3 ps at SS
+  (``scan_in[39]`` to ``u_fill.capture_data[20]``), allows more.
 
-The window of 25 ps each way keeps 27.4 ps of the late bound and 18.0 ps of
-the early one in reserve, so that a later layout of the same flow that moves
-these paths by a few ps leaves it as it is.
+The window of 25 ps each way keeps 7.7 ps of the late bound and 6.7 ps of the
+early one in reserve. Release 1.1 kept 27.4 and 18.0 ps and release 1.2 9.9
+and 12.6 ps, so a later layout that brings either bound more than 6.7 ps
+nearer fails the check.
 
 ``make check-flat-timing`` times the macro with the pins aligned and with
 ``clk_fabric`` 25 ps early and 25 ps late, as source latency on
@@ -236,17 +233,17 @@ every offset, with no setup or hold violation anywhere in the macro:
 ``clk_fabric``   Hold, core to   Hold, fabric to Verdict
 offset           fabric, FF      core, FF
 ================ =============== =============== ========
-0                           52.4            43.0 PASS
-25 ps early                 77.4            18.0 PASS
-25 ps late                  27.4            68.0 PASS
+0                           32.7            31.7 PASS
+25 ps early                 57.7             6.7 PASS
+25 ps late                   7.7            56.7 PASS
 ================ =============== =============== ========
 
 ::
 
-    flat_timing: PASS setup WNS 48.2 ps, hold WNS 6.9 ps over 12 runs at clock offsets 0, -25, 25 ps, 0 failed (1042 s)
+    flat_timing: PASS setup WNS 58.7 ps, hold WNS 2.5 ps over 12 runs at clock offsets 0, -25, 25 ps, 0 failed (639 s)
 
 With a window wider than the layout holds, 45 ps early and 55 ps late, the
-same check fails, as it must::
+same check fails, as it must (on release 1.1, runs 14 and 15)::
 
     flat_timing: FAIL setup WNS 18.2 ps, hold WNS -2.6 ps over 12 runs at clock offsets 0, -45, 55 ps, 4 failed (900 s)
 
@@ -334,25 +331,23 @@ them. Each tile chain holds the tile's 955 flops and then 96 of the top's
 ``clk_core`` flops, and chain 39 holds the 430 ``clk_fabric`` flops. Every
 chain is clocked by one clock, and no chain needs a lock-up latch.
 
-================================= ============= =====================
-Chains                            Release 1.2   Later layouts
-================================= ============= =====================
+================================= ============= =============
+Chains                            Release 1.2   Release 1.3
+================================= ============= =============
 tile chains (0 to 31)             955           1,051
 top's ``clk_core`` chains (32-38) 1,490 - 1,491 1,051 - 1,052
 ``clk_fabric`` chain (39)         430           430
 shift cycles a pattern            1,491         1,052
-================================= ============= =====================
+================================= ============= =============
 
-The release 1.2 column is from ``make check-scan-shift`` on the final
-netlists of runs 18 and 19, which shifts every chain with 0 wrong bits (40 of
-40 chains, 41,423 of 41,423 flops). The later column is from the top's
-floorplan check on the placed top of commit 0c9f922 (``make
-check-floorplan-besra_tc``, which traces each tile chain's segment and adds
-the tile's chain length written by the tile's views stage); no final netlist
-with these chains has been signed off or shifted yet. The chains are stitched
-again along the clock tree after it is built; each chain keeps its ends, its
-length and its ports. The kit's scan flops have only an inverted output, so
-each chain inverts at every flop, and the test patterns must allow for it.
+Both columns are from ``make check-scan-shift`` on the final netlists of the
+whole runs (runs 18 and 19, and runs 21 and 22), which shifts every chain
+with 0 wrong bits (40 of 40 chains, 41,423 of 41,423 flops). Release 1.2 had
+the tile's chains alone on chains 0 to 31 and the rest of the top's
+``clk_core`` flops on chains 32 to 38. The chains are stitched again along
+the clock tree after it is built; each chain keeps its ends, its length and
+its ports. The kit's scan flops have only an inverted output, so each chain
+inverts at every flop, and the test patterns must allow for it.
 
 The stream pins toggle during shift, so the cores of a row are tested together.
 Shifting leaves every counter in an arbitrary state, so both resets are applied
@@ -382,33 +377,37 @@ neighbour's, and a chip grid on M9 itself could not line up with every core.
 
 The macro holds its static IR drop within 3% of the supply from those pins
 (1% inside a tile and 2% in the top), taking each bank as 2 mW, an estimate.
-``make check-ir-drop`` on the sign-off runs gives 1.195% on VDD and 1.267% on
-VSS (1.192% in the top and 0.074% in the tile). The drop of the chip's own
+``make check-ir-drop`` on the sign-off runs gives 1.121% on VDD and 1.259% on
+VSS (1.182% in the top and 0.077% in the tile). The drop of the chip's own
 grid adds to it.
 
 The power of one core at TT:
 
-=============================================== ============= ==========================
+=============================================== ============= ==============================
 Load                                            Power         Run
-=============================================== ============= ==========================
-full load, mean over the bench's workload run   83.5 mW       whole sign-off run of the
-                                                              final top (run 15)
-full load, standard cells, 384 cycles at one    123.0 mW      ``make check-idle-power``
-vector per cycle                                              on runs 14 and 15
-parked, standard cells, clocks running, no      5.45 mW       ``make check-idle-power``
-stream or fill                                  (4.4%)        on runs 14 and 15
-=============================================== ============= ==========================
+=============================================== ============= ==============================
+full load, mean over the bench's workload run   82.4 mW       whole sign-off run of the
+                                                              final top (run 22)
+full load, standard cells, 384 cycles at one    119.2 mW      ``make check-idle-power`` on
+vector per cycle                                              release 1.2 (runs 18 and 19)
+parked, standard cells, clocks running, no      5.46 mW       ``make check-idle-power`` on
+stream or fill                                  (4.6%)        release 1.2 (runs 18 and 19)
+standard-cell leakage                           0.366 mW      power check of the whole
+                                                              sign-off runs 21 and 22
+=============================================== ============= ==============================
 
 The sign-off figure averages the whole workload run (``test=workload``), with
-each tile counted at the 3.524 mW of the tile's own run and the banks at what
+each tile counted at the 3.414 mW of the tile's own run and the banks at what
 their model states. The idle check counts the standard cells of the top and
 of every tile flat, over one window of 384 cycles in which a vector enters
-every cycle and another with no stream or fill, so parked cores draw 4.4% of
+every cycle and another with no stream or fill, so parked cores draw 4.6% of
 full load in their standard cells. It puts 22.6 mW in the banks in both
-windows. Bank power rests on the abstract ``fakeram_256x64`` model and is an
-estimate. At 83.5 mW a core, 1,024 cores draw 85.5 W at TT; at the idle
-check's full load with the banks, 146 mW a core, 149 W. No figure is on
-record for SS or FF.
+windows. The leakage is that of the top's standard cells and eight tiles'
+(114.4 uW and 8 x 31.4 uW), without the banks. Bank power rests on the
+abstract ``fakeram_256x64`` model and is an estimate. At 82.4 mW a core,
+1,024 cores draw 84.4 W at TT, of which 375 mW is standard-cell leakage; at
+the idle check's full load with the banks, 141.7 mW a core, 145 W. No figure
+is on record for SS or FF.
 
 Inside the macro: the tiles' band inputs
 ----------------------------------------
@@ -452,21 +451,27 @@ which reads them, does not keep it: on the first layouts built with it (commit
 9546e58) the top delivered ``rst_n`` at 29.8 ps, ``vec_*`` at 22.0 ps and
 ``hold`` at 75.7 ps, and the check failed on those groups. The top now holds
 itself to it. The tile's views stage writes the mean clock arrival at the
-tile's registers after its clock pin at FF (83.2 ps), and after each hold
-repair the top measures the earliest arrival of every band input at its
-driver against the tile's clock pin arrival plus that latency plus the
-group's minimum delay, the margin and a 3 ps guard, and pads an early pin's
-net beside its driver, once for all the tiles that the net reaches
-(``flow/lib/hold.tcl``). On the final top of commit df0af57, ``check-tile-inputs`` passes:
+tile's registers after its clock pin at FF (83.6 ps on release 1.3's tile),
+and after each hold repair the top measures the earliest arrival of every
+band input at its driver against the tile's clock pin arrival plus that
+latency plus the group's minimum delay, the margin and a 3 ps guard, and pads
+an early pin's net beside its driver, once for all the tiles that the net
+reaches (``flow/lib/hold.tcl``).
 
-======== ============== ==============
-Group    Earliest, ps   At least, ps
-======== ============== ==============
-rst_n    35.6           32
-vec_*    34.5           29
-load_*   15.0           14
-hold     119.2          111
-======== ============== ==============
+On release 1.2 (runs 18 and 19) ``check-tile-inputs`` passes. On release 1.3
+(runs 21 and 22) it fails on ``load_*``, which arrives 0.5 ps earlier than
+its minimum delay and margin allow, at ``u_tile_5/load_data[42]``. The other
+three groups hold:
+
+======== ============== ============== ==============
+Group    At least, ps   Release 1.2,   Release 1.3,
+                        earliest, ps   earliest, ps
+======== ============== ============== ==============
+rst_n    32             35.6           33.2
+vec_*    29             34.5           30.5
+load_*   14             15.0           13.5
+hold     111            119.2          135.7
+======== ============== ============== ==============
 
 Hand-off folder
 ---------------
@@ -475,8 +480,8 @@ Hand-off folder
 sign-off runs of one commit, and writes ``SHA256SUMS`` over every
 file. It fails when an input is missing, when the tile cell in the macro's GDS
 is empty, or when a hand-off SDC gives other port slacks than the project's
-constraints. The folder on record comes from the layouts and whole runs of
-runs 14 and 15 (release 1.1), built in the clean checkout of commit dfd9e36
+constraints. The folder of release 1.3 has not been built yet. The folder on
+record comes from the layouts and whole runs of runs 14 and 15 (release 1.1), built in the clean checkout of commit dfd9e36
 brought to commit f6375fd: the tile cell in the macro's GDS holds 9,463,008
 shapes, and the two hand-off SDCs give the project's port slacks at SS on all
 4,924 of them within 0.000 ps::
@@ -495,7 +500,7 @@ File                            What it is for                                 M
 ``besra_tc/besra_tc_ss.lib``    port timing and the macro's area at SS         the top's views stage on the sign-off
 ``besra_tc/besra_tc_tt.lib``    (0.63 V, 100 C), TT and FF. Held to the routed parasitics of its corner; held to the
 ``besra_tc/besra_tc_ff.lib``    top within 10 ps on every port (largest        routed top by ``make check-liberty-ports``
-                                difference 1.3 ps)
+                                difference 1.3 ps in release 1.1)
 ``besra_tc/besra_tc.v``         the routed netlist, scan chains stitched       the top's whole sign-off run
 ``besra_tc/besra_tc_SS.spef``   parasitics of the routed top at SS, TT and FF; the top's whole sign-off run
 ``besra_tc/besra_tc_TT.spef``   the kit has one set of RC rules for every
@@ -536,10 +541,11 @@ at registers' clock pins at TT, which the chip's tree is taken to meet at
 the macro's clock pins too. A BUFx2_ASAP7_75t_R stage that gives 60 ps at TT
 (into 13.0 fF) gives 96.7 ps at SS and 41.1 ps at FF, rounded up to 5 ps. The
 input figures follow the macro's constraints, which drive every input with a
-BUFx2_ASAP7_75t_R. Into the largest input pin of the views that a mode times
-(``scan_in[32]``, 8.1 fF) it gives 62.8, 39.1 and 26.9 ps at SS, TT and FF,
-rounded up the same way. ``test_mode`` (15.9 fF) is held constant in both
-modes.
+BUFx2_ASAP7_75t_R. Into the largest input pin that a mode times in release
+1.2's views (``scan_in[32]``, 8.1 fF) it gives 62.8, 39.1 and 26.9 ps at SS,
+TT and FF, rounded up the same way. The largest such pin of release 1.3's
+views is smaller (``stream_in_data[225]``, 5.7 fF at TT), so the figures
+still bound it. ``test_mode`` is held constant in both modes.
 
 ``make check-liberty-ports`` compares every arc of the views with the routed
 macro's own analysis at each corner twice, with ideal edges at every pin and
@@ -551,7 +557,7 @@ tile pin. ``make check-liberty-ports-fault`` reads the tile's FF view with
 15 ps added to every entry away from a clock transition of 0, and passes only
 when the check then fails in use and still passes at a transition of 0.
 
-On release 1.2's final layouts the largest difference in use is 5.0 ps on
-the tile's views (late ``scan_out[2]``, SS) and 1.2 ps on the core's views
-(late ``result_data[45]``, SS), where at a transition of 0 it is 5.1 and
-1.2 ps.
+On release 1.3 (runs 21 and 22) the largest difference is 5.8 ps on the
+tile's views (late ``sum_valid``, SS) and 1.1 ps on the core's views (late
+``stream_out_data[80]``, SS), the same in use and at a transition of 0. On
+release 1.2 it was 5.0 and 1.2 ps in use.
