@@ -220,8 +220,8 @@ the reverse to the paths from ``clk_fabric`` into ``clk_core``.
 
 The window of 25 ps each way keeps 7.7 ps of the late bound and 6.7 ps of the
 early one in reserve. Release 1.1 kept 27.4 and 18.0 ps and release 1.2 9.9
-and 12.6 ps, so a later layout that brings either bound more than 6.7 ps
-nearer fails the check.
+and 12.6 ps. A later layout that brings the early bound more than 6.7 ps
+nearer, or the late one more than 7.7 ps, fails the check.
 
 ``make check-flat-timing`` times the macro with the pins aligned and with
 ``clk_fabric`` 25 ps early and 25 ps late, as source latency on
