@@ -12,10 +12,11 @@ Besra-TC specification.
 Unless a figure names another run, the figures of these notes come from
 release 1.3 (runs 21 and 22 of the run table), the final layouts of the whole
 sign-off runs of the tile and the top from one ``make signoff`` of a clean
-checkout, whose commit the README names. The project's own checks ran on the
-outputs of those two runs (``runs/integration_figures.txt`` holds their
-lines), and pin figures come from the top's LEF view and final DEF. Release
-1.2's figures are in the README and ``runs/release_1_2.rst``.
+checkout of commit fcced76. The project's own checks ran on the outputs of
+those two runs within the same ``make signoff``
+(``runs/integration_figures.txt`` holds their lines), and pin figures come
+from the top's LEF view and final DEF. Release 1.2's figures are in the
+README and ``runs/release_1_2.rst``.
 
 Rows of cores
 -------------
@@ -43,9 +44,11 @@ mirrored about the y axis turns its stream around.
 Only the stream pins reach the west and east edges; the standard-cell rows
 stop 0.432 um inside them. ``make check-seam`` runs the flow's KLayout DRC
 deck over two abutted copies of the final top, in a strip 5 um either side of
-the shared edge, and over each copy alone: the pair adds no marker, and each
-of the 516 shapes on the shared edge (258 pins, each a wire and its pin shape)
-meets exactly its partner over the same span (``runs/release_1_1.rst``).
+the shared edge, and over each copy alone. On the top of run 22 the pair adds
+no marker, and each of the 516 shapes on the shared edge (258 pins, each a
+wire and its pin shape) meets exactly its partner over the same span::
+
+    seam_drc: PASS 0 seam markers in a 10 x 213.57 um strip, 516 of 516 edge shapes meet their partner, 0 pin faults (304 s)
 
 Rows do not abut north to south. The north edge holds 459 pin shapes and the
 south edge 259, all on M7 over the same span (5.2 to 278.3 um from the west
@@ -170,9 +173,10 @@ Pin              Layer Offset, um
 ================ ===== ===========
 
 The insertion delay inside the macro is carried in the Liberty models. The
-flat analysis of the whole macro at SS (``make check-clock-insertion``) gives
-390.9 ps on ``clk_core`` with a skew of 55.9 ps, and 367.9 ps on
-``clk_fabric`` with a skew of 23.8 ps, against limits of 595 ps and 100 ps.
+flat analysis of the whole macro at SS (``make check-clock-insertion`` on
+runs 21 and 22) gives 394.6 ps on ``clk_core`` with a skew of 57.4 ps, and
+376.7 ps on ``clk_fabric`` with a skew of 31.6 ps, against limits of 595 ps
+and 100 ps.
 
 Both clocks must run during every reset, because the flops are reset through
 their data inputs.
@@ -197,10 +201,10 @@ Mode        Corner Core to    Core to    Fabric to  Fabric to
                    fabric,    fabric,    core,      core,
                    setup      hold       setup      hold
 =========== ====== ========== ========== ========== ==========
-func        SS          163.3       63.2      176.1       71.3
-func        FF          240.5       32.7      362.6       31.7
-scan_shift  SS         3663.3       63.2     3744.2       71.3
-scan_shift  FF         3740.5       32.7     3862.6       31.7
+func        SS          184.7       57.8      172.1       76.0
+func        FF          265.5       30.8      356.2       33.8
+scan_shift  SS         3684.7       57.8     3736.8       76.0
+scan_shift  FF         3765.5       30.8     3856.2       33.8
 =========== ====== ========== ========== ========== ==========
 
 The two clock pins share no part of the tree inside the macro, so an offset
@@ -208,20 +212,20 @@ between them moves these slacks ps for ps. A later ``clk_fabric`` gives the
 paths from ``clk_core`` into it more setup slack and less hold slack, and does
 the reverse to the paths from ``clk_fabric`` into ``clk_core``.
 
-* ``clk_fabric`` may arrive up to 32.7 ps late. The bound is the hold slack at
-  FF from ``u_control.done`` to the fabric side's ``u_regs.status_copy[2]``.
-  The setup slack back into ``clk_core``, 176.1 ps at SS
+* ``clk_fabric`` may arrive up to 30.8 ps late. The bound is the hold slack at
+  FF from ``u_control.row_seen`` to the fabric side's ``u_regs.row_toggle``.
+  The setup slack back into ``clk_core``, 172.1 ps at SS
   (``u_regs.start_toggle`` to ``u_control.busy``), allows more.
-* ``clk_fabric`` may arrive up to 31.7 ps early. The bound is the hold slack at
-  FF from the fill port's capture register (``u_fill.capture_data[117]``, on
-  ``clk_fabric``) to its entry store (``u_fill.entry_data[2][117]``, on
-  ``clk_core``). The setup slack into ``clk_fabric``, 163.3 ps at SS
+* ``clk_fabric`` may arrive up to 33.8 ps early. The bound is the hold slack at
+  FF from the fill port's capture register (``u_fill.capture_data[132]``, on
+  ``clk_fabric``) to its entry store (``u_fill.entry_data[1][132]``, on
+  ``clk_core``). The setup slack into ``clk_fabric``, 184.7 ps at SS
   (``scan_in[39]`` to ``u_fill.capture_data[20]``), allows more.
 
-The window of 25 ps each way keeps 7.7 ps of the late bound and 6.7 ps of the
-early one in reserve. Release 1.1 kept 27.4 and 18.0 ps and release 1.2 9.9
-and 12.6 ps. A later layout that brings the early bound more than 6.7 ps
-nearer, or the late one more than 7.7 ps, fails the check.
+On runs 21 and 22 the window of 25 ps each way keeps 5.8 ps of the late bound
+and 8.8 ps of the early one in reserve. Release 1.1 kept 27.4 and 18.0 ps and
+release 1.2 9.9 and 12.6 ps. A later layout that brings the early bound more
+than 8.8 ps nearer, or the late one more than 5.8 ps, fails the check.
 
 ``make check-flat-timing`` times the macro with the pins aligned and with
 ``clk_fabric`` 25 ps early and 25 ps late, as source latency on
@@ -233,14 +237,14 @@ every offset, with no setup or hold violation anywhere in the macro:
 ``clk_fabric``   Hold, core to   Hold, fabric to Verdict
 offset           fabric, FF      core, FF
 ================ =============== =============== ========
-0                           32.7            31.7 PASS
-25 ps early                 57.7             6.7 PASS
-25 ps late                   7.7            56.7 PASS
+0                           30.8            33.8 PASS
+25 ps early                 55.8             8.8 PASS
+25 ps late                   5.8            58.8 PASS
 ================ =============== =============== ========
 
 ::
 
-    flat_timing: PASS setup WNS 58.7 ps, hold WNS 2.5 ps over 12 runs at clock offsets 0, -25, 25 ps, 0 failed (639 s)
+    flat_timing: PASS setup WNS 63.5 ps, hold WNS 2.5 ps over 12 runs at clock offsets 0, -25, 25 ps, 0 failed (333 s)
 
 With a window wider than the layout holds, 45 ps early and 55 ps late, the
 same check fails, as it must (on release 1.1, runs 14 and 15)::
@@ -377,8 +381,8 @@ neighbour's, and a chip grid on M9 itself could not line up with every core.
 
 The macro holds its static IR drop within 3% of the supply from those pins
 (1% inside a tile and 2% in the top), taking each bank as 2 mW, an estimate.
-``make check-ir-drop`` on the sign-off runs gives 1.121% on VDD and 1.259% on
-VSS (1.182% in the top and 0.077% in the tile). The drop of the chip's own
+``make check-ir-drop`` on runs 21 and 22 gives 1.120% on VDD and 1.259% on
+VSS (1.181% in the top and 0.077% in the tile). The drop of the chip's own
 grid adds to it.
 
 The power of one core at TT:
@@ -388,11 +392,11 @@ Load                                            Power         Run
 =============================================== ============= ==============================
 full load, mean over the bench's workload run   82.4 mW       whole sign-off run of the
                                                               final top (run 22)
-full load, standard cells, 384 cycles at one    119.2 mW      ``make check-idle-power`` on
-vector per cycle                                              release 1.2 (runs 18 and 19)
-parked, standard cells, clocks running, no      5.46 mW       ``make check-idle-power`` on
-stream or fill                                  (4.6%)        release 1.2 (runs 18 and 19)
-standard-cell leakage                           0.366 mW      power check of the whole
+full load, standard cells, 384 cycles at one    120.0 mW      ``make check-idle-power`` on
+vector per cycle                                              runs 21 and 22
+parked, standard cells, clocks running, no      5.55 mW       ``make check-idle-power`` on
+stream or fill                                  (4.6%)        runs 21 and 22
+standard-cell leakage                           0.368 mW      power check of the whole
                                                               sign-off runs 21 and 22
 =============================================== ============= ==============================
 
@@ -403,11 +407,11 @@ of every tile flat, over one window of 384 cycles in which a vector enters
 every cycle and another with no stream or fill, so parked cores draw 4.6% of
 full load in their standard cells. It puts 22.6 mW in the banks in both
 windows. The leakage is that of the top's standard cells and eight tiles'
-(114.4 uW and 8 x 31.4 uW), without the banks. Bank power rests on the
+(116.8 uW and 8 x 31.4 uW), without the banks. Bank power rests on the
 abstract ``fakeram_256x64`` model and is an estimate. At 82.4 mW a core,
-1,024 cores draw 84.4 W at TT, of which 375 mW is standard-cell leakage; at
-the idle check's full load with the banks, 141.7 mW a core, 145 W. No figure
-is on record for SS or FF.
+1,024 cores draw 84.4 W at TT, of which 377 mW is standard-cell leakage. At
+the idle check's full load with the banks, 142.6 mW a core, they draw 146 W.
+No figure is on record for SS or FF.
 
 Inside the macro: the tiles' band inputs
 ----------------------------------------
@@ -454,24 +458,34 @@ itself to it. The tile's views stage writes the mean clock arrival at the
 tile's registers after its clock pin at FF (83.6 ps on release 1.3's tile),
 and after each hold repair the top measures the earliest arrival of every
 band input at its driver against the tile's clock pin arrival plus that
-latency plus the group's minimum delay, the margin and a 3 ps guard, and pads
-an early pin's net beside its driver, once for all the tiles that the net
-reaches (``flow/lib/hold.tcl``).
+latency plus the group's minimum delay, the margin and a guard of 8 ps, and
+pads an early pin's net beside its driver, once for all the tiles that the net
+reaches (``flow/lib/hold.tcl``, with the guard in ``flow/besra_tc/setup.tcl``).
+The guard covers the routes after each repair and the tile's clock, because
+the flat design, whose tile clock pins see the top's wire and slew, can clock
+a tile's registers a few ps later than the pin arrival plus the tile's own
+mean. With a guard of 3 ps a development build of commit 3a33804 met the
+flow's budget but left ``load_*`` 0.5 ps short in the check (13.5 ps at
+``u_tile_5/load_data[42]``).
 
-On release 1.2 (runs 18 and 19) ``check-tile-inputs`` passes. On release 1.3
-(runs 21 and 22) it fails on ``load_*``, which arrives 0.5 ps earlier than
-its minimum delay and margin allow, at ``u_tile_5/load_data[42]``. The other
-three groups hold:
+``check-tile-inputs`` passes on release 1.2 (runs 18 and 19) and on release
+1.3 (runs 21 and 22), where every group holds and the earliest pin is
+``u_tile_5/load_data[32]``::
+
+    tile_input_arrival: PASS every band input group arrives at least its margin after the tile's minimum input delay (earliest 19.4 ps, u_tile_5/load_data[32])
 
 ======== ============== ============== ==============
 Group    At least, ps   Release 1.2,   Release 1.3,
                         earliest, ps   earliest, ps
 ======== ============== ============== ==============
-rst_n    32             35.6           33.2
-vec_*    29             34.5           30.5
-load_*   14             15.0           13.5
-hold     111            119.2          135.7
+rst_n    32             35.6           46.1
+vec_*    29             34.5           31.3
+load_*   14             15.0           19.4
+hold     111            119.2          143.9
 ======== ============== ============== ==============
+
+On runs 21 and 22 ``check-tile-inputs-fault`` passes as well, with
+``rst_n``, ``vec_*`` and ``load_*`` short once 20 ps more is claimed.
 
 Hand-off folder
 ---------------
@@ -544,7 +558,7 @@ input figures follow the macro's constraints, which drive every input with a
 BUFx2_ASAP7_75t_R. Into the largest input pin that a mode times in release
 1.2's views (``scan_in[32]``, 8.1 fF) it gives 62.8, 39.1 and 26.9 ps at SS,
 TT and FF, rounded up the same way. The largest such pin of release 1.3's
-views is smaller (``stream_in_data[225]``, 5.7 fF at TT), so the figures
+views is smaller (``stream_in_data[206]``, 5.8 fF at TT), so the figures
 still bound it. ``test_mode`` is held constant in both modes.
 
 ``make check-liberty-ports`` compares every arc of the views with the routed
@@ -559,5 +573,5 @@ when the check then fails in use and still passes at a transition of 0.
 
 On release 1.3 (runs 21 and 22) the largest difference is 5.8 ps on the
 tile's views (late ``sum_valid``, SS) and 1.1 ps on the core's views (late
-``stream_out_data[80]``, SS), the same in use and at a transition of 0. On
+``result_data[148]``, SS), the same in use and at a transition of 0. On
 release 1.2 it was 5.0 and 1.2 ps in use.
