@@ -494,13 +494,12 @@ Hand-off folder
 sign-off runs of one commit, and writes ``SHA256SUMS`` over every
 file. It fails when an input is missing, when the tile cell in the macro's GDS
 is empty, or when a hand-off SDC gives other port slacks than the project's
-constraints. The folder of release 1.3 has not been built yet. The folder on
-record comes from the layouts and whole runs of runs 14 and 15 (release 1.1), built in the clean checkout of commit dfd9e36
-brought to commit f6375fd: the tile cell in the macro's GDS holds 9,463,008
-shapes, and the two hand-off SDCs give the project's port slacks at SS on all
-4,924 of them within 0.000 ps::
+constraints. The release run of release 1.3 built the folder as its last
+step, from runs 21 and 22 in the clean checkout of commit fcced76. The tile
+cell in the macro's GDS holds 9,439,130 shapes, and the two hand-off SDCs give
+the project's port slacks at SS on all 4,924 of them within 0.000 ps::
 
-    handoff_sdc: PASS largest difference 0.000 ps over 4924 port slacks of 2 modes at SS (at most 0.01 ps), 0 faults, 370 s
+    handoff_sdc: PASS largest difference 0.000 ps over 4924 port slacks of 2 modes at SS (at most 0.01 ps), 0 faults, 144 s
 
 =============================== ============================================== ===========================================
 File                            What it is for                                 Made by
@@ -514,7 +513,7 @@ File                            What it is for                                 M
 ``besra_tc/besra_tc_ss.lib``    port timing and the macro's area at SS         the top's views stage on the sign-off
 ``besra_tc/besra_tc_tt.lib``    (0.63 V, 100 C), TT and FF. Held to the routed parasitics of its corner; held to the
 ``besra_tc/besra_tc_ff.lib``    top within 10 ps on every port (largest        routed top by ``make check-liberty-ports``
-                                difference 1.3 ps in release 1.1)
+                                difference 1.1 ps in release 1.3)
 ``besra_tc/besra_tc.v``         the routed netlist, scan chains stitched       the top's whole sign-off run
 ``besra_tc/besra_tc_SS.spef``   parasitics of the routed top at SS, TT and FF; the top's whole sign-off run
 ``besra_tc/besra_tc_TT.spef``   the kit has one set of RC rules for every
