@@ -26,9 +26,11 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 15    besra_tc   sign-off, final  +48.2   0        +6.9    0        0     45,368   7,830.9   release_1_1.rst
 16    besra_tile sign-off, final  +59.4   0        +9.7    0        0     16,151   2,754.1   release_1_2.rst
 17    besra_tc   sign-off, final  +68.3   0        +2.4    0        0     42,898   7,640.6   release_1_2.rst
-18    besra_tile sign-off, final  +59.4   0        +9.7    0        0     16,151   2,754.1   besra_tile_signoff.txt
-19    besra_tc   sign-off, final  +79.6   0        +1.8    0        0     43,113   7,643.9   besra_tc_signoff.txt
+18    besra_tile sign-off, final  +59.4   0        +9.7    0        0     16,151   2,754.1   release_1_2_run.txt
+19    besra_tc   sign-off, final  +79.6   0        +1.8    0        0     43,113   7,643.9   release_1_2_run.txt
 20    besra_tile sign-off, final  +82.2   0        +9.7    0        0     16,182   2,755.8   tile_setup.rst
+21    besra_tile sign-off, final  +82.2   0        +9.7    0        0     16,182   2,755.8   besra_tile_signoff.txt
+22    besra_tc   sign-off, final  +74.0   0        +2.5    0        0     41,810   7,573.2   besra_tc_signoff.txt
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -57,4 +59,8 @@ from a clean checkout of commit df0af57 with an empty build folder
 (``release_1_2_run.txt``, ``release_1_2.rst``); the tile is the same layout as
 row 16. Row 20 is the tile's whole run with ``--record`` on the flow of
 commit 667f9fe, whose long scan hops are buffered (``tile_setup.rst``).
+Rows 21 and 22 are release 1.3: one ``make signoff`` from a clean checkout of
+commit fcced76 with an empty build folder (``release_1_3_run.txt``,
+``release_1_3.rst``); the tile is the same layout as row 20. The console
+excerpts of rows 18 and 19 were replaced by those of rows 21 and 22.
 Timing from row 8 on is with propagated clocks and extracted parasitics.

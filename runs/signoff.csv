@@ -1,18 +1,18 @@
 name,figure,value
 besra_tc,bench_vectors_per_cycle,1
-besra_tc,cell_area_um2,7643.93
+besra_tc,cell_area_um2,7573.22
 besra_tc,core_area_um2,60057.3
 besra_tc,die_area_um2,60547.1
 besra_tc,excepted_endpoints,8
 besra_tc,exceptions,6
-besra_tc,hold_slack_ns,0.001757
+besra_tc,hold_slack_ns,0.002491
 besra_tc,max_delays_ns,1
 besra_tc,period_ns,1
-besra_tc,power_mw,81.6249
-besra_tc,setup_slack_ns,0.079589
-besra_tc,synth_cells,25945
+besra_tc,power_mw,82.4197
+besra_tc,setup_slack_ns,0.074025
+besra_tc,synth_cells,26133
 besra_tc,timed_endpoints,52512
-besra_tc,wire_length_um,925343
+besra_tc,wire_length_um,997026
 besra_tile,bench_vectors_per_cycle,1
 besra_tile,cell_area_um2,2755.81
 besra_tile,core_area_um2,4112

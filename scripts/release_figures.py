@@ -68,10 +68,17 @@ def check_figures(build):
 
     path = os.path.join(checks, "liberty_ports.log")
     text = read(path)
-    found = search(r"^liberty_ports: PASS largest difference ([-+][\d.]+) ps", text, path)
-    out["largest Liberty difference at a transition of 0, ps"] = float(found.group(1))
-    context = re.search(r"^liberty_ports: .*largest difference in use ([-+][\d.]+) ps", text, re.M)
-    out["largest Liberty difference in use, ps"] = float(context.group(1)) if context else None
+    # The check compared the views in use from release 1.3 on; before, it
+    # gave one figure, at a transition of 0.
+    both = re.search(r"^liberty_ports: PASS at a transition of 0 largest ([-+][\d.]+) ps .*"
+                     r"in use largest ([-+][\d.]+) ps", text, re.M)
+    if both:
+        out["largest Liberty difference at a transition of 0, ps"] = float(both.group(1))
+        out["largest Liberty difference in use, ps"] = float(both.group(2))
+    else:
+        found = search(r"^liberty_ports: PASS largest difference ([-+][\d.]+) ps", text, path)
+        out["largest Liberty difference at a transition of 0, ps"] = float(found.group(1))
+        out["largest Liberty difference in use, ps"] = None
     return out
 
 
