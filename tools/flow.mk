@@ -176,6 +176,10 @@ eqcheck-besra_tile: $(BUILD)/besra_tile/synth/synth.v
 	cd $(EQ_TILE) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 .PHONY: eqcheck-besra_tile
 
+# The landing checks name the proof by its step, not by its tool.
+equiv-besra_tile: eqcheck-besra_tile
+.PHONY: equiv-besra_tile
+
 # FLOORPLAN CHECK
 # $(call floorplan_check,LEVEL,STAGE,LEFS)
 define floorplan_check
