@@ -22,7 +22,7 @@ ci-function-top:
 ci-layout:
 	$(MAKE) FLOW_THREADS=4 place-besra_tile
 	$(MAKE) ci-gate-tile
-	$(MAKE) FLOW_THREADS=4 eqcheck-besra_tile
+	$(MAKE) FLOW_THREADS=4 equiv-besra_tile
 	$(MAKE) check-floorplan-besra_tile
 	$(MAKE) FLOW_THREADS=4 views-besra_tile synth-besra_tc
 	$(MAKE) ci-early-tile ci-early-top
