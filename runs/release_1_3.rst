@@ -252,26 +252,26 @@ DRC
 ---
 
 The top's GDS is new in this release. Its whole run (run 22) and the seeded
-DRC runs 31 and 32 (``signoff run signoff/besra_tc.toml --only drc --seed N``,
+DRC runs 31 to 34 (``signoff run signoff/besra_tc.toml --only drc --seed N``,
 each with its own output folder, on the same GDS, sha256 9ffe5d9a...) each
 drew 128 of the 638 windows and found no marker outside the classes that stock
 blocks also show. ``scripts/drc_windows.py --def`` gives their union by what
 lies under each window::
 
     class         windows  drawn  never
-    tile              240     19    221
-    band              218    150     68
-    channel            94     20     74
-    edge strip         86     43     43
-    all               638    232    406
+    tile              240     27    213
+    band              218    171     47
+    channel            94     29     65
+    edge strip         86     50     36
+    all               638    277    361
 
-232 of 638 windows are drawn. 90 windows that hold the top's own cells
+277 of 638 windows are drawn. 62 windows that hold the top's own cells
 were never drawn, listed by column and row (column 0 west, row 0 south, each
 window 9.776 x 9.708 um):
 
-* edge strip (20): 0,0, 1,0, 2,0, 3,0, 19,0, 24,0, 25,0, 26,0, 27,0, 28,7, 0,14, 28,14, 0,21, 1,21, 3,21, 4,21, 16,21, 23,21, 26,21, 27,21
-* band (68): 1,7, 4,7, 8,7, 9,7, 11,7, 15,7, 24,7, 25,7, 27,7, 27,8, 2,9, 3,9, 4,9, 7,9, 18,9, 21,9, 23,9, 24,9, 25,9, 26,9, 27,9, 28,9, 0,10, 1,10, 2,10, 4,10, 5,10, 7,10, 10,10, 17,10, 18,10, 21,10, 23,10, 24,10, 25,10, 26,10, 28,10, 2,11, 4,11, 8,11, 17,11, 21,11, 25,11, 26,11, 28,11, 2,12, 4,12, 7,12, 8,12, 10,12, 26,12, 27,12, 28,12, 0,13, 27,13, 28,13, 1,14, 2,14, 4,14, 10,14, 11,14, 13,14, 15,14, 20,14, 23,14, 25,14, 26,14, 27,14
-* channel (2): 7,7, 14,7
+* edge strip (14): 0,0, 1,0, 19,0, 24,0, 25,0, 26,0, 27,0, 0,14, 28,14, 0,21, 1,21, 3,21, 4,21, 23,21
+* band (47): 1,7, 4,7, 8,7, 25,7, 27,7, 27,8, 2,9, 7,9, 18,9, 21,9, 23,9, 24,9, 25,9, 26,9, 27,9, 28,9, 0,10, 1,10, 2,10, 5,10, 10,10, 17,10, 18,10, 21,10, 23,10, 24,10, 25,10, 26,10, 28,10, 2,11, 4,11, 17,11, 26,11, 28,11, 4,12, 26,12, 27,12, 28,12, 27,13, 28,13, 2,14, 4,14, 10,14, 20,14, 25,14, 26,14, 27,14
+* channel (1): 7,7
 
 The tile's GDS did not change (run 21 is the layout of run 20), so its 56
 windows, all drawn on release 1.2's tile, were not drawn again.
