@@ -106,17 +106,19 @@ Fabric-domain registers are reset by ``rst_fabric_n``. Core-domain registers
 are reset by the core reset, and a write to one answers SLVERR, with no
 effect, while the core domain is in reset.
 
-====== =============== ====== ====== ============================================================
-Offset Name            Access Domain Fields
-====== =============== ====== ====== ============================================================
-0x000  ``ID``          RO     fabric 0x42544331
-0x004  ``STATUS``      RO     core   [0] core_reset, [1] busy, [2] fill_busy, [3] done,
-                                     [4] stream_overflow
-0x008  ``START``       WO     core   [0] write 1 to start a job
-0x00C  ``ROW_CONTROL`` RW     core   [0] last_core: return credits without east credits
-0x010  ``JOB_SHAPE``   RW     fabric [4:0] V, [12:8] S, [20:16] R, [24] col, [25] fx, [26] fw
-0x040  ``SLICE0``      RW     fabric [3:0] block, [5:4] offset; SLICE1 to SLICE15 follow at 4-byte steps
-====== =============== ====== ====== ============================================================
+====== ================ ====== ====== ============================================================
+Offset Name             Access Domain Fields
+====== ================ ====== ====== ============================================================
+0x000  ``ID``           RO     fabric 0x42544331
+0x004  ``STATUS``       RO     core   [0] core_reset, [1] busy, [2] fill_busy, [3] done,
+                                      [4] stream_overflow
+0x008  ``START``        WO     core   [0] write 1 to start a job
+0x00C  ``ROW_CONTROL``  RW     core   [0] last_core: return credits without east credits
+0x010  ``JOB_SHAPE``    RW     fabric [4:0] V, [12:8] S, [20:16] R, [24] col, [25] fx, [26] fw
+0x014  ``RESULT_FLAGS`` RW1C   core   [0] result_inf, [1] result_nan (added in release 1.4)
+0x018  ``REVISION``     RO     fabric 1 (added in release 1.4)
+0x040  ``SLICE0``       RW     fabric [3:0] block, [5:4] offset; SLICE1 to SLICE15 follow at 4-byte steps
+====== ================ ====== ====== ============================================================
 
 ``STATUS`` is read through the fabric domain's copy of the core state, taken
 every ``clk_fabric`` cycle. ``core_reset`` is 1 while the core domain is in
@@ -133,6 +135,24 @@ it has ended), never the ``done`` of the job before. A read whose address is
 taken two or more ``clk_fabric`` cycles after a fill beat is taken shows
 ``fill_busy`` = 1 until that beat is written. An earlier read may show the
 state before.
+
+``RESULT_FLAGS`` (added in release 1.4) tells software whether any result
+beat taken since its last clear held a non-finite word. ``result_inf`` is set
+on the ``clk_core`` edge that takes a beat on ``result_`` (valid and ready)
+when any of the beat's eight FP32 words is an infinity (exponent 0xFF,
+fraction 0), and ``result_nan`` when any is a NaN (exponent 0xFF, fraction not
+0). Both bits are sticky across jobs and STARTs. Writing 1 to a bit clears it,
+writing 0 leaves it, and a write with ``axi_wstrb[0]`` low changes nothing.
+The core reset clears both. The register is read directly from the core
+domain, so a read whose address is taken on a ``clk_fabric`` edge later than
+the ``clk_core`` edge that took a beat shows that beat's flags, at most one
+``clk_fabric`` cycle after the beat. The clear takes effect on the
+``clk_core`` edge one cycle after the ``clk_fabric`` edge that takes the
+write, so a read whose address is taken after the write's OKAY response has
+been taken shows the cleared bits, unless a later beat set them again.
+
+``REVISION`` (added in release 1.4) reads 1 and ignores writes, with OKAY.
+Release 1.3 leaves the address unmapped, so it reads 0 there.
 
 Where requests meet
 -------------------
@@ -163,4 +183,10 @@ Credits in flight across a core reset               Lost; both counts restart, t
 First cycle after a reset ends                      The port behaves normally; a fill beat or AXI write offered on
                                                     the first fabric edge with ready high is taken.
 Result beat during core reset                       ``result_valid`` is low; beats not yet taken are lost.
+``RESULT_FLAGS`` clear and a beat that sets the     The set wins: a beat taken on the ``clk_core`` edge where the
+same bit (added in release 1.4)                     clear takes effect, one cycle after the ``clk_fabric`` edge
+                                                    that takes the write, keeps its flag. A beat taken earlier,
+                                                    on the write's own edge included, is cleared.
+``RESULT_FLAGS`` write during core reset (added in  SLVERR, no effect, over the window stated for START.
+release 1.4)
 =================================================== ================================================================

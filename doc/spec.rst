@@ -692,3 +692,41 @@ aspect ratio      1.327, long side east-west
 tile              60.588 x 70.470 um, 4,269.6 um2
 tile utilization  58.0% at the start (synthesized cells)
 ================= =====================================
+
+ECO 1 (release 1.4)
+-------------------
+
+Dynamic loss scaling in the training software must learn once a step whether
+any result drained since its last check was an infinity or a NaN. Release 1.4
+adds the core-domain register ``RESULT_FLAGS`` and the read-only
+``REVISION`` for this, as a functional ECO on release 1.3's routed top. The
+register fields, their timing on the bus and the cases where a clear meets a
+set are in the interface description, Registers and Where requests meet.
+Results, throughput, latencies, the other registers, the ports, the pins and
+the tiles do not change.
+
+The RTL change is kept as a patch against release 1.3's RTL, which stays in
+place, so that release 1.3 can still be rebuilt:
+
+* ``besra_tc_regs`` decodes offset 0x014 as a core-domain register (SLVERR
+  with no effect while the core domain is closed, as for ``ROW_CONTROL``) and
+  passes a clear to the core as a toggle (``flags_toggle``) with the two bits
+  to clear (``flags_clear``). The toggle follows the core's copy while either
+  domain is in reset. Reads of 0x014 take the two flags straight from the
+  core domain, like ``STATUS``'s sources, as an ordinary 1 ns path between
+  the edge-aligned clocks. 0x018 reads the constant 1.
+* ``besra_tc_control`` holds ``result_inf`` and ``result_nan``. On every
+  ``clk_core`` edge a flag is cleared when a new toggle asks for it and set
+  when a beat with such a word is taken on that edge; the set is applied
+  after the clear, so it wins.
+
+The ECO adds six flops: three in ``clk_core`` (``result_inf``,
+``result_nan`` and ``flags_seen``) and three in ``clk_fabric``
+(``flags_toggle`` and ``flags_clear[1:0]``). The registers whose next state
+changes are ``u_regs.axi_rdata[0]``, ``u_regs.axi_rdata[1]`` and
+``u_regs.axi_bresp[1]``. Every other register keeps its function.
+
+Results beyond the FP32 range cannot occur (Accumulation), so an infinity in
+a result always comes from an infinite operand. A NaN can come from the
+operands or from the accumulation, when a reduction adds infinities of
+opposite signs from two slices.
