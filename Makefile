@@ -12,6 +12,7 @@ include mk/model.mk
 -include tools/flow.mk
 -include tools/flow_top.mk
 -include mk/checks.mk
+-include mk/eco.mk
 include mk/ci.mk
 include mk/handoff.mk
 include mk/pictures.mk
