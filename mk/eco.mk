@@ -21,3 +21,34 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha
 
 eco-source: $(ECO_DIR)/design.json
 .PHONY: eco-source
+
+# EDIT LIST
+# The cones of the changed and added registers, cut from the patched
+# netlist, with the cells and nets that the ECO is expected to add and
+# reroute.
+ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef) build/besra_tile/views/besra_tile.lef
+$(eval $(call stamp,build/besra_tc_eco1/edits.sha,build/besra_tc_eco1/synth/synth.v build/besra_tc/synth/registers.tsv \
+    eco/registers.txt scripts/eco_cones.py $(ECO_LEFS)))
+build/besra_tc_eco1/edits.tcl: build/besra_tc_eco1/edits.sha
+	$(PYTHON) scripts/eco_cones.py --netlist build/besra_tc_eco1/synth/synth.v \
+	    --registers build/besra_tc_eco1/synth/registers.tsv --base-registers build/besra_tc/synth/registers.tsv \
+	    --changes eco/registers.txt $(addprefix --lef ,$(ECO_LEFS)) --edits $@ --report build/besra_tc_eco1/edits.txt
+eco-edits: build/besra_tc_eco1/edits.tcl
+.PHONY: eco-edits
+
+# START OF THE ECO
+# The ECO starts from release 1.3's top as make rebuilds it. Its final DEF,
+# and the tile's layout and views, must equal those of release 1.3's release
+# run (runs 21 and 22, commit fcced76), whose checksums eco/release_1_3.sha256
+# holds. The fault run changes one byte of a copy of the top's DEF.
+check-eco-start: build/besra_tc/8_final.odb build/besra_tile/views/besra_tile.lef
+	sha256sum --strict -c eco/release_1_3.sha256
+
+check-eco-start-fault: build/besra_tc/8_final.odb
+	rm -rf build/eco1/start_fault && mkdir -p build/eco1/start_fault
+	sed '1s/^/#/' build/besra_tc/8_final.def > build/eco1/start_fault/8_final.def
+	sed 's|build/besra_tc/8_final.def|build/eco1/start_fault/8_final.def|' eco/release_1_3.sha256 > build/eco1/start_fault/sums
+	if sha256sum --strict -c build/eco1/start_fault/sums; then echo "check-eco-start-fault: a changed DEF passed"; exit 1; \
+	else echo "check-eco-start-fault: the changed DEF fails the start check, as it must"; fi
+.PHONY: check-eco-start check-eco-start-fault

@@ -1,0 +1,28 @@
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/../besra_tc/setup.tcl
+source $eco_dir/../lib/eco.tcl
+
+# START
+# The ECO starts from release 1.3's final top as make rebuilds it, and every
+# stage after the first starts from the one before.
+set eco_start $::env(FLOW_ECO_START)
+set eco_edits $::env(FLOW_ECO_EDITS)
+set eco_touched_file $build_dir/touched_nets.txt
+file mkdir $build_dir/reports
+
+# PLACEMENT
+# New cells are legalized with every start cell locked, no further than this
+# from the spot that their nets pull them to.
+set eco_max_displacement {40 10}        ;# um in x, rows in y
+set eco_place_rounds 30
+
+# SCAN
+# Added flops join the shortest chains of their clock, one flop a chain, next
+# to the pair of chain neighbours that costs the least extra wire.
+set eco_scan_master SDFHx1_ASAP7_75t_L
+
+# ROUTING
+# The design keeps the released layer ranges, so that the router leaves
+# every untouched wire as it is; the touched nets keep to the layers below
+# the stream pass, so that M6 and M7 stay as released.
+set eco_net_layers M2-M5
