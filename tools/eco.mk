@@ -36,4 +36,26 @@ $(4): $(ECO_BUILD)/$(1).odb
 endef
 
 $(eval $(call eco_stage,eco_1_patch,$(TOP_BUILD)/8_final.odb $(ECO_BUILD)/edits.tcl,flow/besra_tc_eco1/patch.tcl,eco-patch))
-$(eval $(call eco_stage,eco_2_route,$(ECO_BUILD)/eco_1_patch.odb,flow/besra_tc_eco1/route.tcl,eco-route))
+$(eval $(call eco_stage,eco_2_hold,$(ECO_BUILD)/eco_1_patch.odb,flow/besra_tc_eco1/hold.tcl,eco-hold))
+$(eval $(call eco_stage,eco_3_final,$(ECO_BUILD)/eco_2_hold.odb,flow/besra_tc_eco1/final.tcl,eco-final,$(TILE_GDS)))
+$(ECO_BUILD)/eco_3_final.gds $(ECO_BUILD)/eco_3_final.def: $(ECO_BUILD)/eco_3_final.odb ;
+
+# SIGN-OFF OF THE ECO'D TOP
+signoff-besra_tc_eco1: $(ECO_BUILD)/eco_3_final.odb
+	$(SIGNOFF) run signoff/besra_tc_eco1.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/besra_tc_eco1
+.PHONY: signoff-besra_tc_eco1
+
+# VIEWS OF THE ECO'D TOP
+# As the released top's, from the ECO's final database and the parasitics of
+# its whole sign-off run.
+ECO_SIGNOFF_SPEF := $(BUILD)/signoff/besra_tc_eco1/parasitics
+ECO_VIEW_ENV := $(ECO_ENV) FLOW_VIEW_TIMER=$(VIEW_TIMER)
+$(eval $(call stamp,$(ECO_BUILD)/views.sha,$(ECO_BUILD)/eco_3_final.odb $$(ECO_SETTINGS) $(TILE_VIEWS)/besra_tile_tt.lib flow/besra_tc_eco1/views.tcl \
+    $(VIEW_TIMER) $(ECO_SIGNOFF_SPEF)/SS.spef $(ECO_SIGNOFF_SPEF)/TT.spef $(ECO_SIGNOFF_SPEF)/FF.spef))
+$(ECO_BUILD)/views/besra_tc.lef: $(ECO_BUILD)/views.sha
+	$(call laypnr_stage,besra_tc_eco1,views_ss,flow/besra_tc_eco1/views.tcl,$(ECO_BUILD)/synth/synth.v,$(ECO_VIEW_ENV) FLOW_CORNER=SS FLOW_SPEF=$(ECO_SIGNOFF_SPEF)/SS.spef)
+	$(call laypnr_stage,besra_tc_eco1,views_tt,flow/besra_tc_eco1/views.tcl,$(ECO_BUILD)/synth/synth.v,$(ECO_VIEW_ENV) FLOW_CORNER=TT FLOW_SPEF=$(ECO_SIGNOFF_SPEF)/TT.spef)
+	$(call laypnr_stage,besra_tc_eco1,views_ff,flow/besra_tc_eco1/views.tcl,$(ECO_BUILD)/synth/synth.v,$(ECO_VIEW_ENV) FLOW_CORNER=FF FLOW_SPEF=$(ECO_SIGNOFF_SPEF)/FF.spef)
+$(ECO_BUILD)/views/besra_tc_ss.lib $(ECO_BUILD)/views/besra_tc_tt.lib $(ECO_BUILD)/views/besra_tc_ff.lib: $(ECO_BUILD)/views/besra_tc.lef ;
+views-besra_tc_eco1: $(ECO_BUILD)/views/besra_tc.lef
+.PHONY: views-besra_tc_eco1
