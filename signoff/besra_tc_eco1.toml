@@ -4,8 +4,8 @@ related_clocks = [["clk_core", "clk_fabric"]]
 
 [files]
 synth = "build/besra_tc_eco1/synth/synth.v"
-def = "build/besra_tc_eco1/eco_4_final.def"
-gds = "build/besra_tc_eco1/eco_4_final.gds"
+def = "build/besra_tc_eco1/eco_3_final.def"
+gds = "build/besra_tc_eco1/eco_3_final.gds"
 
 [[mode]]
 name = "func"
@@ -120,3 +120,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after the floorplan and its chains stitched after global placement, with a segment of them behind each tile chain"
+
+# ECO 1
+# The ECO starts from release 1.3's final top as make rebuilds it
+# (check-eco-start holds it to release 1.3's checksums).
+[frozen]
+start = "build/besra_tc/8_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["u_control.flags_seen$_DFF_P_", "u_control.result_inf$_DFF_P_", "u_control.result_nan$_DFF_P_",
+          "u_regs.flags_clear[0]$_DFFE_PP_", "u_regs.flags_clear[1]$_DFFE_PP_", "u_regs.flags_toggle$_DFFE_PP_"]
+reason = "the six flops that ECO 1 adds join the clock tree on existing leaves, and the cells that it removes are the dead logic of the changed registers' old cones and of the scan hops that the new flops split"

@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_kit_libraries $macro_libs
+read_corner_libraries $corner_macro_libs
 read_db $eco_start
 read_sdc $sdc
 set_kit_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set start_cells [llength [[ord::get_db_block] getInsts]]
+eco_record_start
 
 # The router's edit session records every edit from here on
 # (FLOW_ECO_ROUTE names its procedures).
@@ -17,7 +17,10 @@ eco_route_begin
 set added [eco_apply_edits $eco_edits $eco_scan_master orphans]
 connect_supplies
 eco_spread $added $eco_place_rounds
-eco_legalize $added $eco_max_displacement
+eco_retap $added
+eco_spread $added $eco_place_rounds
+eco_isolate $added $eco_isolation_buffer $eco_isolation_distance
+eco_legalize $eco_max_displacement
 
 # CLOCK, SCAN AND DEAD LOGIC
 eco_clock_flops
@@ -28,12 +31,23 @@ foreach entry $removed {
     puts $out [join $entry \t]
 }
 close $out
-puts "eco: [llength $added] cells added, [llength $removed] removed"
 
-# WIRES OF THE TOUCHED NETS
+# SLEW AND SETUP OF THE TOUCHED NETS
+# On the placement's estimates, with every start cell and untouched net
+# held, so that only the new cells and the touched nets change.
+eco_hold_start
+estimate_parasitics -placement
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+eco_free_start
+eco_touch_new_cells
+eco_legalize $eco_max_displacement
 connect_supplies
+puts "eco: [llength [eco_new_cells]] cells added, [llength $removed] removed"
+
+# ROUTE
 eco_route_finish [list -droute_time_limit $eco_route_time_limit -verbose 1] \
     [list -ext_model_file $platform_dir/rcx_patterns.rules]
 eco_write_touched $eco_touched_file
-
 save_stage eco_1_patch
+report_stage eco_1_patch

@@ -15,6 +15,16 @@ file mkdir $build_dir/reports
 # from the spot that their nets pull them to.
 set eco_max_displacement {40 10}        ;# um in x, rows in y
 set eco_place_rounds 30
+set eco_spread_fanout 16                ;# loads of a released net that no longer pulls
+# Released registers whose new loads lie further away drive them through a
+# buffer of their own.
+set eco_isolation_buffer BUFx2_ASAP7_75t_L
+set eco_isolation_distance 10           ;# um
+
+# REPAIR
+# Slew and setup of the touched nets are repaired before routing, hold on
+# the extracted wires after it; the margins are the released ECO's.
+set eco_slew_margin 10                  ;# percent
 
 # SCAN
 # Added flops join the shortest chains of their clock, one flop a chain, next

@@ -124,11 +124,79 @@ proc eco_apply_edits {edits scan_master orphans_name} {
 }
 
 # PLACEMENT
-# Each new cell goes to the mean of the pins it connects to, existing pins
-# held and new ones moved, for a number of rounds.
+# An added flop is held at the median of the cells and ports that its D cone
+# reads. The cone's cells start at their flop and then go, round by round, to
+# the median (in x and in y) of the pins that they connect to, new cells
+# taken where the round before put them. A gate between far inputs and a
+# near load so settles between them, towards the load, and the cone forms a
+# tree that gathers at its flop, where a mean would stretch each net of it
+# across the die.
 proc eco_inst_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# An added flop is held at the median of the existing cells and ports that
+# its D cone reads, so that a cone over many far sources ends beside them
+# and only the flop's own output runs far.
+proc eco_cone_sources {flop new} {
+    set points {}
+    set seen [dict create]
+    set pending [list $flop]
+    while {[llength $pending]} {
+        set inst [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            set pin [[$term getMTerm] getName]
+            if {$inst eq $flop && $pin ne "D"} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            set driver [net_driver $net]
+            if {$driver ne "" && [dict exists $new [$driver getName]]} {
+                if {![[$driver getMaster] isSequential]} {
+                    lappend pending $driver
+                }
+            } elseif {$driver ne ""} {
+                lappend points [eco_inst_center $driver]
+            } else {
+                foreach port [$net getBTerms] {
+                    lassign [$port getFirstPinLocation] found x y
+                    if {$found} {
+                        lappend points [list $x $y]
+                    }
+                }
+            }
+        }
+    }
+    return $points
+}
+
+proc eco_cone_cells {flop new} {
+    set cells {}
+    set seen [dict create]
+    set pending [list $flop]
+    while {[llength $pending]} {
+        set inst [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            if {$inst eq $flop && [[$term getMTerm] getName] ne "D"} continue
+            set driver [net_driver [$term getNet]]
+            if {$driver eq "" || ![dict exists $new [$driver getName]] || [dict exists $seen [$driver getName]]} continue
+            if {[[$driver getMaster] isSequential]} continue
+            dict set seen [$driver getName] 1
+            lappend cells $driver
+            lappend pending $driver
+        }
+    }
+    return $cells
+}
+
+proc eco_median {values} {
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
 }
 
 proc eco_spread {added rounds} {
@@ -137,44 +205,85 @@ proc eco_spread {added rounds} {
         dict set new [$inst getName] 1
     }
     set spot [dict create]
+    set anchored [dict create]
+    foreach inst $added {
+        if {![[$inst getMaster] isSequential]} continue
+        set points [eco_cone_sources $inst $new]
+        if {![llength $points]} continue
+        set x [eco_median [lmap point $points { lindex $point 0 }]]
+        set y [eco_median [lmap point $points { lindex $point 1 }]]
+        dict set spot [$inst getName] [list $x $y]
+        dict set anchored [$inst getName] 1
+        puts [format "eco: %s held at the median of %d cone sources, (%.1f, %.1f) um" [$inst getName] [llength $points] \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        foreach cell [eco_cone_cells $inst $new] {
+            if {![dict exists $spot [$cell getName]]} {
+                dict set spot [$cell getName] [list $x $y]
+            }
+        }
+    }
     for {set round 0} {$round <= $rounds} {incr round} {
+        set moved 0
         foreach inst $added {
-            set sum_x 0.0
-            set sum_y 0.0
-            set count 0
+            if {[dict exists $anchored [$inst getName]]} continue
+            set points {}
+            set nets_seen [dict create]
             foreach term [$inst getITerms] {
                 set net [$term getNet]
-                if {$net eq "NULL" || [$term isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-                foreach other [$net getITerms] {
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[dict exists $nets_seen [$net getName]]} continue
+                dict set nets_seen [$net getName] 1
+                # One point a net: its driver for an input, the median of
+                # its loads for an output. A released net of many loads (a
+                # reset) reaches everywhere and does not pull.
+                if {[$term isInputSignal]} {
+                    if {[llength [$net getITerms]] > $::eco_spread_fanout} {
+                        set driver [net_driver $net]
+                        if {$driver ne "" && ![dict exists $new [$driver getName]]} continue
+                    }
+                    set others [lmap other [$net getITerms] { if {![$other isOutputSignal]} continue; set other }]
+                } else {
+                    set others [lmap other [$net getITerms] { if {![$other isInputSignal]} continue; set other }]
+                }
+                set net_points {}
+                foreach other $others {
                     set other_inst [$other getInst]
                     if {$other_inst eq $inst} continue
                     set other_name [$other_inst getName]
                     if {[dict exists $new $other_name]} {
                         if {![dict exists $spot $other_name]} continue
-                        lassign [dict get $spot $other_name] x y
+                        lappend net_points [dict get $spot $other_name]
                     } else {
                         lassign [$other getAvgXY] found x y
                         if {!$found} {
                             lassign [eco_inst_center $other_inst] x y
                         }
+                        lappend net_points [list $x $y]
                     }
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
                 }
                 foreach port [$net getBTerms] {
                     lassign [$port getFirstPinLocation] found x y
-                    if {!$found} continue
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
+                    if {$found} {
+                        lappend net_points [list $x $y]
+                    }
+                }
+                if {[llength $net_points]} {
+                    lappend points [list [eco_median [lmap point $net_points { lindex $point 0 }]] \
+                        [eco_median [lmap point $net_points { lindex $point 1 }]]]
                 }
             }
-            if {$count} {
-                dict set spot [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+            if {![llength $points]} continue
+            set best [list [eco_median [lmap point $points { lindex $point 0 }]] \
+                [eco_median [lmap point $points { lindex $point 1 }]]]
+            set name [$inst getName]
+            if {![dict exists $spot $name] || [dict get $spot $name] ne $best} {
+                incr moved
             }
+            dict set spot $name $best
         }
+        if {!$moved} break
     }
+    puts "eco: new cells spread in $round rounds"
     foreach inst $added {
         if {![dict exists $spot [$inst getName]]} {
             error "eco: [$inst getName] connects to nothing placed"
@@ -185,18 +294,27 @@ proc eco_spread {added rounds} {
     }
 }
 
-# Legalization moves only the new cells: every other cell is locked and
-# given back its status afterwards.
-proc eco_legalize {added max_displacement} {
-    set new [dict create]
-    foreach inst $added {
-        dict set new [$inst getName] 1
+# Legalization moves only the cells that the start database did not hold:
+# every start cell is locked and given back its status afterwards.
+proc eco_record_start {} {
+    set ::eco_start_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_start_cells [$inst getName] 1
     }
+}
+
+proc eco_new_cells {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::eco_start_cells [$inst getName]]} continue
+        set inst
+    }
+}
+
+proc eco_legalize {max_displacement} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $new [$inst getName]]} continue
-        set status [$inst getPlacementStatus]
-        if {$status eq "PLACED"} {
+        if {![dict exists $::eco_start_cells [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
             lappend held $inst
             $inst setPlacementStatus LOCKED
         }
@@ -204,6 +322,56 @@ proc eco_legalize {added max_displacement} {
     detailed_placement -max_displacement $max_displacement
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+}
+
+# REPAIR ON THE TOUCHED NETS
+# The repairs may change only what the ECO brought in: every start cell and
+# every untouched net is held (dont_touch) while they run, and set free again
+# after, as it was.
+proc eco_hold_start {} {
+    set block [ord::get_db_block]
+    set ::eco_held_before [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $::eco_start_cells [$inst getName]]} continue
+        if {[$inst isDoNotTouch]} {
+            dict set ::eco_held_before inst:[$inst getName] 1
+        }
+        $inst setDoNotTouch 1
+    }
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            dict set ::eco_held_before net:[$net getName] 1
+            continue
+        }
+        if {![dict exists $::eco_touched [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
+proc eco_free_start {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $::eco_start_cells [$inst getName]] && ![dict exists $::eco_held_before inst:[$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $::eco_held_before net:[$net getName]]} {
+            $net setDoNotTouch 0
+        }
+    }
+}
+
+# Nets of cells that the repairs added count as touched.
+proc eco_touch_new_cells {} {
+    foreach inst [eco_new_cells] {
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] || [$term isOutputSignal]} {
+                eco_touch [$term getNet]
+            }
+        }
     }
 }
 
@@ -452,4 +620,122 @@ proc eco_report_touched {touched file} {
     set in [open $file]
     puts [read $in]
     close $in
+}
+
+# ISOLATION
+# Where a released register gains new loads further than max_distance um
+# away, the new loads hang on one buffer beside the register, so that the
+# register's own paths (the result ports among them) keep nearly their load.
+# Returns the new buffers.
+proc eco_isolate {added buffer max_distance} {
+    set added [concat $added]
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set new [dict create]
+    foreach inst $added {
+        dict set new [$inst getName] 1
+    }
+    set buffers {}
+    foreach name [lsort [dict keys $::eco_touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || [dict exists $new [$driver getName]] || ![[$driver getMaster] isSequential]} continue
+        lassign [eco_inst_center $driver] x0 y0
+        set pins {}
+        set far 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal] || ![dict exists $new [[$term getInst] getName]]} continue
+            lassign [eco_inst_center [$term getInst]] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) > $max_distance * $units} {
+                set far 1
+            }
+            lappend pins [get_pins [string map {[ \\[ ] \\]} [[$term getInst] getName]]/[[$term getMTerm] getName]]
+        }
+        if {!$far} continue
+        set inst [insert_buffer -load_pins $pins -buffer_cell $buffer \
+            -location [list [expr {double($x0) / $units}] [expr {double($y0) / $units}]] \
+            -buffer_name eco1_isolation -net_name eco1_isolation]
+        set buffer_inst [$block findInst [get_full_name $inst]]
+        foreach term [$buffer_inst getITerms] {
+            eco_touch [$term getNet]
+        }
+        lappend buffers $buffer_inst
+    }
+    puts "eco: [llength $buffers] isolation buffers beside released registers"
+    return $buffers
+}
+
+# TAPS ON BUFFER TREES
+# A released signal often reaches its loads through a tree of buffers (the
+# core reset, say). A new input pin that the edit list joined to the root net
+# is moved to the net of that tree, root included, with the driver or load
+# nearest to the new cell, so that it takes the signal where it already is.
+proc eco_tree_nets {net} {
+    set nets [list $net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$current getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || ![dict exists $::eco_start_cells [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [$output isDoNotTouch]} continue
+            lappend nets $output
+            lappend pending $output
+        }
+    }
+    return $nets
+}
+
+proc eco_net_distance {net x y} {
+    set best ""
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![dict exists $::eco_start_cells [$inst getName]]} continue
+        lassign [eco_inst_center $inst] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+proc eco_retap {added} {
+    set moved 0
+    set trees [dict create]
+    foreach inst $added {
+        lassign [eco_inst_center $inst] x y
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            set driver [net_driver $net]
+            if {$driver eq "" || ![dict exists $::eco_start_cells [$driver getName]]} continue
+            if {![dict exists $trees [$net getName]]} {
+                dict set trees [$net getName] [eco_tree_nets $net]
+            }
+            set nets [dict get $trees [$net getName]]
+            if {[llength $nets] < 2} continue
+            set best $net
+            set best_distance [eco_net_distance $net $x $y]
+            foreach candidate $nets {
+                set distance [eco_net_distance $candidate $x $y]
+                if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
+                    set best $candidate
+                    set best_distance $distance
+                }
+            }
+            if {$best ne $net} {
+                $term disconnect
+                $term connect $best
+                eco_touch $best
+                incr moved
+            }
+        }
+    }
+    puts "eco: $moved new pins moved onto buffer trees of their signals"
 }

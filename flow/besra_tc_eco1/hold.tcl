@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage_corners eco_1_patch $sdc $corner_macro_libs
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set touched [eco_read_touched $eco_touched_file]
+foreach name $touched {
+    dict set eco_touched $name 1
+}
+eco_record_start
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+eco_report_touched $touched $build_dir/reports/eco_1_patch.touched.rpt
+
+# HOLD OF THE TOUCHED NETS
+# The flow's repair by cost pads only ends on touched nets (ports among
+# them), with every start cell and untouched net held; the new delay cells
+# are legalized with every start cell locked, and routed in the router's
+# edit session.
+source $::env(FLOW_ECO_ROUTE)
+remove_fillers
+eco_route_begin
+eco_limit_hold_ends $touched
+eco_hold_start
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_hold_by_cost $hold_delay_cells $eco_hold_margin $eco_setup_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
+eco_free_start
+eco_touch_new_cells
+puts "eco: [llength [eco_new_cells]] hold cells on touched nets"
+eco_legalize $eco_max_displacement
+connect_supplies
+eco_route_finish [list -droute_time_limit $eco_route_time_limit -verbose 1] \
+    [list -ext_model_file $platform_dir/rcx_patterns.rules]
+eco_write_touched $eco_touched_file.repair
+
+save_stage eco_2_hold
+report_stage eco_2_hold
+eco_report_touched [dict keys $eco_touched] $build_dir/reports/eco_2_hold.touched.rpt
