@@ -15,6 +15,7 @@ CHECK_MODEL_LIBS := $(foreach flavour,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SEQ_$(f
     $(CHECK_NLDM)/asap7sc7p5t_INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(CHECK_NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_211120.lib.gz))
 CHECK_BANK_MODEL := tb/models/fakeram_256x64.v
+CHECK_BENCH ?= tb/besra_tc_tb.sv
 
 # The floorplan checks read each level's placed DEF of the same build; their
 # rules stand with the flow's.
@@ -79,7 +80,7 @@ check-pin-pairs:
 # POWER
 check-idle-power:
 	$(call check_log,idle_power,$(PYTHON) scripts/idle_power.py --top $(CHECK_TOP) --tile $(CHECK_TILE) \
-	    --liberty $(CHECK_MODEL_LIBS) --rtl tb/besra_tc_tb.sv $(CHECK_BANK_MODEL) --build $(CHECKS_BUILD)/idle_power \
+	    --liberty $(CHECK_MODEL_LIBS) --rtl $(CHECK_BENCH) $(CHECK_BANK_MODEL) --build $(CHECKS_BUILD)/idle_power \
 	    --threads $(CHECK_THREADS))
 
 check-ir-drop:
@@ -119,7 +120,7 @@ check-liberty-ports-fault:
 check-scan-shift:
 	$(call check_log,scan_shift,$(PYTHON) scripts/scan_shift.py --top $(CHECK_TOP)/layout/final.v \
 	    --tile $(CHECK_TILE)/layout/final.v --liberty $(CHECK_MODEL_LIBS) --models $(CHECK_BANK_MODEL) \
-	    --build $(CHECKS_BUILD)/scan_shift --threads $(CHECK_THREADS))
+	    --build $(CHECKS_BUILD)/scan_shift --threads $(CHECK_THREADS) --balanced 0-38)
 
 # SEAM BETWEEN TWO CORES
 # Two copies of the final top abutted east edge to west edge, a strip of

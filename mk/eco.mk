@@ -52,3 +52,26 @@ check-eco-start-fault: build/besra_tc/8_final.odb
 	if sha256sum --strict -c build/eco1/start_fault/sums; then echo "check-eco-start-fault: a changed DEF passed"; exit 1; \
 	else echo "check-eco-start-fault: the changed DEF fails the start check, as it must"; fi
 .PHONY: check-eco-start check-eco-start-fault
+
+# CHECKS AND HAND-OFF OF THE ECO'D TOP
+# Every project check, on the ECO'd top's sign-off output with the released
+# tile's; the idle-power run takes the patched bench. The floorplan checks
+# read the placed databases of the same build, which are release 1.3's: the
+# ECO keeps the floorplan and placement (its frozen check), and
+# check-scan-shift holds the ECO'd chains within one flop.
+ECO_CHECK_VARS := CHECK_TOP=build/signoff/besra_tc_eco1 CHECK_TOP_GDS=build/besra_tc_eco1/eco_3_final.gds \
+    CHECK_TOP_VIEWS=build/besra_tc_eco1/views CHECKS_BUILD=build/checks_eco1 CHECK_BENCH=build/eco1/src/tb/besra_tc_tb.sv
+checks-eco1: build/eco1/design.json
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+
+# The hand-off folder from the ECO'd top and the released tile.
+ECO_HANDOFF_VARS := HANDOFF_LAYOUTS="eco-final views-besra_tc_eco1" TOP_SIGNOFF=build/signoff/besra_tc_eco1 \
+    HANDOFF_TOP_GDS=build/besra_tc_eco1/eco_3_final.gds HANDOFF_TOP_VIEWS=build/besra_tc_eco1/views
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+# The ECO after the check of its start.
+eco1:
+	$(MAKE) --no-print-directory check-eco-start
+	$(MAKE) --no-print-directory eco-final
+.PHONY: checks-eco1 handoff-eco1 eco1

@@ -117,6 +117,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--period-ns", type=float, default=5.0)
+    parser.add_argument("--balanced", default=None,
+                        help="chains FIRST-LAST whose lengths must lie within one flop of each other")
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.build, exist_ok=True)
@@ -199,7 +201,14 @@ def main():
     longest_chains = [chain for chain, (length, _) in enumerate(chains) if length == longest]
     print(f"longest chain: {longest} flops ({len(longest_chains)} chains, first {longest_chains[0]}), "
           f"{longest} shift cycles a pattern; shortest {min(l for l, _ in chains)}")
-    verdict = "PASS" if run.returncode == 0 and not failed and traced == scan_flops else "FAIL"
+    balanced = True
+    if args.balanced:
+        first, last = (int(number) for number in args.balanced.split("-"))
+        lengths = [chains[chain][0] for chain in range(first, last + 1)]
+        balanced = max(lengths) - min(lengths) <= 1
+        print(f"chains {first} to {last}: {min(lengths)} to {max(lengths)} flops, "
+              f"{'within' if balanced else 'not within'} one flop of each other")
+    verdict = "PASS" if run.returncode == 0 and not failed and traced == scan_flops and balanced else "FAIL"
     print(f"scan_shift: {verdict} {CHAINS - len(failed)} of {CHAINS} chains shift, "
           f"{traced} of {scan_flops} scan flops, longest {longest}, "
           f"{time.time() - started:.0f} s")
