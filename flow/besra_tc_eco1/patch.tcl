@@ -38,7 +38,7 @@ close $out
 eco_hold_start
 estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+repair_timing -setup -setup_margin $eco_place_setup_margin -skip_cell_moves
 eco_free_start
 eco_touch_new_cells
 eco_legalize $eco_max_displacement
@@ -46,8 +46,10 @@ connect_supplies
 puts "eco: [llength [eco_new_cells]] cells added, [llength $removed] removed"
 
 # ROUTE
+eco_keep_layers $eco_net_layers
 eco_route_finish [list -droute_time_limit $eco_route_time_limit -verbose 1] \
     [list -ext_model_file $platform_dir/rcx_patterns.rules]
 eco_write_touched $eco_touched_file
+eco_write_new_cells $eco_new_cells_file
 save_stage eco_1_patch
 report_stage eco_1_patch

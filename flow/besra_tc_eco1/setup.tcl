@@ -16,6 +16,8 @@ file mkdir $build_dir/reports
 set eco_max_displacement {40 10}        ;# um in x, rows in y
 set eco_place_rounds 30
 set eco_spread_fanout 16                ;# loads of a released net that no longer pulls
+set eco_tree_nets 8                     ;# nets of a released buffer tree that new pins tap
+set eco_new_cells_file $build_dir/new_cells.txt
 # Released registers whose new loads lie further away drive them through a
 # buffer of their own.
 set eco_isolation_buffer BUFx2_ASAP7_75t_L
@@ -25,6 +27,10 @@ set eco_isolation_distance 10           ;# um
 # Slew and setup of the touched nets are repaired before routing, hold on
 # the extracted wires after it; the margins are the released ECO's.
 set eco_slew_margin 10                  ;# percent
+# Before routing the touched paths are repaired to a wider margin, since
+# their long wires come out slower routed than estimated (-166 ps routed on
+# one layout whose estimate met the period).
+set eco_place_setup_margin 80           ;# ps
 
 # SCAN
 # Added flops join the shortest chains of their clock, one flop a chain, next
@@ -32,7 +38,9 @@ set eco_slew_margin 10                  ;# percent
 set eco_scan_master SDFHx1_ASAP7_75t_L
 
 # ROUTING
-# The design keeps the released layer ranges, so that the router leaves
-# every untouched wire as it is; the touched nets keep to the layers below
-# the stream pass, so that M6 and M7 stay as released.
-set eco_net_layers M2-M5
+# The design keeps the released layer ranges. The touched nets take M2 to M7
+# as well: kept to M2-M5, so that M6 and M7 would stay as released, the
+# incremental global route of one layout left an overflow of 13,669 and the
+# first detailed pass 54,946 violations, nearly all where the cones gather the
+# result bits along the south edge, whose pins interleave the words.
+set eco_net_layers M2-M7

@@ -6,7 +6,7 @@
 set eco_touched [dict create]
 
 proc eco_touch {net} {
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set ::eco_touched [$net getName] 1
     }
 }
@@ -303,6 +303,31 @@ proc eco_record_start {} {
     }
 }
 
+proc eco_write_new_cells {file} {
+    set out [open $file w]
+    foreach inst [eco_new_cells] {
+        puts $out [$inst getName]
+    }
+    close $out
+}
+
+# In a later stage, every cell but those that the ECO added counts as a
+# start cell.
+proc eco_read_start {file} {
+    set in [open $file]
+    set added [dict create]
+    foreach name [split [string trim [read $in]] \n] {
+        dict set added $name 1
+    }
+    close $in
+    set ::eco_start_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $added [$inst getName]]} {
+            dict set ::eco_start_cells [$inst getName] 1
+        }
+    }
+}
+
 proc eco_new_cells {} {
     lmap inst [[ord::get_db_block] getInsts] {
         if {[dict exists $::eco_start_cells [$inst getName]]} continue
@@ -526,22 +551,16 @@ proc eco_sweep {nets} {
     return $removed
 }
 
-# The touched nets' wires are destroyed and the nets kept to the given
-# layers. Returns the number of wires destroyed.
-proc eco_destroy_touched_wires {layers} {
+# The touched nets keep to the given layers when they are routed again.
+proc eco_keep_layers {layers} {
     set block [ord::get_db_block]
-    set destroyed 0
+    set kept 0
     foreach name [dict keys $::eco_touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
+        if {[$block findNet $name] eq "NULL"} continue
         set_net_routing -layers $layers [get_nets $name]
+        incr kept
     }
-    return $destroyed
+    puts "eco: $kept touched nets kept to $layers"
 }
 
 proc eco_write_touched {file} {
@@ -667,10 +686,12 @@ proc eco_isolate {added buffer max_distance} {
 }
 
 # TAPS ON BUFFER TREES
-# A released signal often reaches its loads through a tree of buffers (the
-# core reset, say). A new input pin that the edit list joined to the root net
-# is moved to the net of that tree, root included, with the driver or load
-# nearest to the new cell, so that it takes the signal where it already is.
+# A released signal of many loads reaches them through a tree of buffers
+# (the core reset, say). A new input pin that the edit list joined to the
+# root of a tree of at least eco_tree_nets nets is moved to the net of that
+# tree, root included, with the driver or load nearest to the new cell, so
+# that it takes the signal where it already is. Nets into blocks or ports are
+# left out, so that no tile input or port gains a load.
 proc eco_tree_nets {net} {
     set nets [list $net]
     set pending [list $net]
@@ -682,7 +703,14 @@ proc eco_tree_nets {net} {
             set inst [$term getInst]
             if {![string match BUF* [[$inst getMaster] getName]] || ![dict exists $::eco_start_cells [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
-            if {$output eq "NULL" || [$output isDoNotTouch]} continue
+            if {$output eq "NULL" || [$output isDoNotTouch] || [llength [$output getBTerms]]} continue
+            set blocks 0
+            foreach load [$output getITerms] {
+                if {[[[$load getInst] getMaster] isBlock]} {
+                    incr blocks
+                }
+            }
+            if {$blocks} continue
             lappend nets $output
             lappend pending $output
         }
@@ -719,7 +747,7 @@ proc eco_retap {added} {
                 dict set trees [$net getName] [eco_tree_nets $net]
             }
             set nets [dict get $trees [$net getName]]
-            if {[llength $nets] < 2} continue
+            if {[llength $nets] < $::eco_tree_nets} continue
             set best $net
             set best_distance [eco_net_distance $net $x $y]
             foreach candidate $nets {
