@@ -21,3 +21,14 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha
 
 eco-source: $(ECO_DIR)/design.json
 .PHONY: eco-source
+
+# CASES OF THE PATCHED COPY
+# The patched model writes the cases again, and the copy's case files must
+# equal them; its self-checks then replay every case of the copy.
+eco-cases-check: $(ECO_DIR)/design.json
+	rm -rf $(ECO_DIR)/cases
+	$(PYTHON) $(ECO_SRC)/model/make_cases.py --out $(ECO_DIR)/cases
+	diff -r $(ECO_SRC)/tests/cases $(ECO_DIR)/cases
+	$(PYTHON) $(ECO_SRC)/model/test_model.py
+
+.PHONY: eco-cases-check
