@@ -264,7 +264,7 @@ diff -ru a/tb/besra_tc_tb.sv b/tb/besra_tc_tb.sv
      read_expect(ADDR_STATUS, 32'h0, 32'h1F);
      write_expect(ADDR_STATUS, 32'h1F, 4'hF, OKAY, response);
      read_expect(ADDR_STATUS, 32'h0, 32'h1F);
-@@ -2292,6 +2479,386 @@
+@@ -2292,6 +2479,418 @@
      check_credits_home("after the AXI4-Lite runs");
    endtask
  
@@ -417,6 +417,36 @@ diff -ru a/tb/besra_tc_tb.sv b/tb/besra_tc_tb.sv
 +      error($sformatf("RESULT_FLAGS read %0d cycles before a beat with flags %b shows %b", offset, flags, data[1:0]));
 +  endtask
 +
++  // A read and a clear of both flags taken on one clk_fabric edge. The clear acts on the clk_core edge after it, so
++  // the read shows the flags as they were.
++  task automatic read_beside_clear();
++    logic [31:0] data;
++    int posted;
++    int read_taken;
++    int write_taken;
++    int response;
++    bit lost;
++    @(posedge clk_fabric);
++    posted = core_edge;
++    fork
++      begin
++        axi_write_take(ADDR_RESULT_FLAGS, 32'h3, 4'hF, write_taken);
++        axi_write_response(response, lost);
++        check_answer("RESULT_FLAGS write beside a read", response, OKAY, write_taken);
++      end
++      begin
++        while (core_edge < posted + write_distance - read_distance)
++          @(posedge clk_fabric);
++        axi_read(ADDR_RESULT_FLAGS, data, read_taken, lost);
++      end
++    join
++    if (read_taken != write_taken)
++      fatal($sformatf("bench: read and write planned for one edge taken on cycles %0d and %0d", read_taken, write_taken));
++    if (data[1:0] !== 2'b11)
++      error($sformatf("RESULT_FLAGS read on the edge that takes a clear of both gave %b, expected 11", data[1:0]));
++    expect_flags(2'b00, "after a clear taken beside a read");
++  endtask
++
 +  task automatic report_flags();
 +    $display("test %s: %0d RESULT_FLAGS reads checked, %0d with a flag set; reads 1 and 2 cycles after a new flag: %0d, %0d",
 +             test_name, flags_reads, flags_reads_set, reads_after_set[1], reads_after_set[2]);
@@ -512,6 +542,8 @@ diff -ru a/tb/besra_tc_tb.sv b/tb/besra_tc_tb.sv
 +      wait_job_done(4000);
 +      check_status_idle($sformatf("after the timing runs of flags %b", 2'(flags)), 1'b1);
 +    end
++    run_job(4, shape_r(job_shape(4)), 4000);
++    read_beside_clear();
 +
 +    report_flags();
 +    for (int b = 0; b < 2; b++)
@@ -651,7 +683,7 @@ diff -ru a/tb/besra_tc_tb.sv b/tb/besra_tc_tb.sv
    // MAIN
    // Each test runs in a process of its own, which keeps the simulator's copy of each process small.
    bit started = 1'b0;
-@@ -2306,7 +2873,8 @@
+@@ -2306,7 +2905,8 @@
        case_root = "tests/cases";
      if (test_name != "workload" && test_name != "formats" && test_name != "vsweep" && test_name != "backpressure" &&
          test_name != "holdsweep" && test_name != "reset_core" && test_name != "reset_fabric" &&
@@ -661,7 +693,7 @@ diff -ru a/tb/besra_tc_tb.sv b/tb/besra_tc_tb.sv
        fatal($sformatf("unknown test %s", test_name));
      started = 1'b1;
    end
-@@ -2393,6 +2961,22 @@
+@@ -2393,6 +2993,22 @@
        finish_run();
      end
    end
