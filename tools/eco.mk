@@ -36,8 +36,8 @@ $(4): $(ECO_BUILD)/$(1).odb
 endef
 
 $(eval $(call eco_stage,eco_1_patch,$(TOP_BUILD)/8_final.odb $(ECO_BUILD)/edits.tcl,flow/besra_tc_eco1/patch.tcl,eco-patch))
-$(eval $(call eco_stage,eco_2_hold,$(ECO_BUILD)/eco_1_patch.odb,flow/besra_tc_eco1/hold.tcl,eco-hold))
-$(eval $(call eco_stage,eco_3_final,$(ECO_BUILD)/eco_2_hold.odb,flow/besra_tc_eco1/final.tcl,eco-final,$(TILE_GDS)))
+$(eval $(call eco_stage,eco_2_repair,$(ECO_BUILD)/eco_1_patch.odb,flow/besra_tc_eco1/repair.tcl,eco-repair))
+$(eval $(call eco_stage,eco_3_final,$(ECO_BUILD)/eco_2_repair.odb,flow/besra_tc_eco1/final.tcl,eco-final,$(TILE_GDS)))
 $(ECO_BUILD)/eco_3_final.gds $(ECO_BUILD)/eco_3_final.def: $(ECO_BUILD)/eco_3_final.odb ;
 
 # SIGN-OFF OF THE ECO'D TOP
