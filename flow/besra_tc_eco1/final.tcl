@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-open_stage eco_2_hold $sdc $macro_libs
+open_stage eco_2_repair $sdc $macro_libs
 
 # FILL
 # The fill cells that the ECO took out come back in every gap that no new
