@@ -85,6 +85,17 @@ def net_name(text):
     return text
 
 
+def split_concatenation(text):
+    inner = text.strip()[1:-1]
+    parts = []
+    for part in inner.split(","):
+        part = part.strip()
+        if part.startswith("\\"):
+            part = part + " "
+        parts.append(part)
+    return parts
+
+
 def read_registers(path):
     instances = {}
     for line in open(path):
@@ -130,9 +141,14 @@ def main():
     for name, (master, connections) in cells.items():
         if master not in directions:
             fail(f"no LEF for {master}")
-        for pin, net in connections.items():
+        for pin, net in list(connections.items()):
             if net.startswith("{"):
-                continue
+                # A block's bus, most significant bit first.
+                bits = [net_name(bit) for bit in split_concatenation(net)]
+                del connections[pin]
+                for index, bit in enumerate(bits):
+                    connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
+        for pin, net in connections.items():
             net = net_name(net)
             direction = directions[master].get(pin)
             if direction is None:
@@ -169,7 +185,8 @@ def main():
             boundary[net] = ("register", driver, pin)
             return
         if driver in macros:
-            fail(f"a cone reaches the macro {driver}")
+            boundary[net] = ("register", driver, pin)
+            return
         if net in ports and ports[net] == "output":
             boundary[net] = ("output", net)
             return
@@ -233,13 +250,22 @@ def main():
         net = net_name(cells[instance][1]["D"])
         lines.append(f"    {{{{{database_name(instance)}}} {reference(net)}}}")
     lines.append("}")
+    base_instances = set(base_registers.values())
+    gates = {}
     lines.append("set eco_added_flops {")
     for name in added:
         instance = registers[name]
         master, connections = cells[instance]
         clock = net_name(connections["CLK"])
         if clock not in ports:
-            fail(f"added register {name} is clocked by {clock}, not by a clock port")
+            # Behind a clock gate: the gate's released registers give the leaf.
+            peers = sorted(other for other, (other_master, other_connections) in cells.items()
+                           if other in sequential and other not in new_flops and other in base_instances
+                           and net_name(other_connections.get("CLK", "")) == clock)
+            if not peers:
+                fail(f"added register {name} is clocked by {clock}, which clocks no released register")
+            clock = f"gate_{len(gates)}"
+            gates[clock] = peers
         output = net_name(connections["QN"])
         output_ref = net_names.get(output)
         lines.append(f"    {{{{{database_name(instance)}}} {master} {reference(net_name(connections['D']))} "
@@ -253,6 +279,11 @@ def main():
                          and net_name(cells[name][1].get("CLK", "")) == clock)
         lines.append(f"set eco_clock_peers({clock}) {{")
         for name in members:
+            lines.append(f"    {{{database_name(name)}}}")
+        lines.append("}")
+    for gate, peers in sorted(gates.items()):
+        lines.append(f"set eco_clock_peers({gate}) {{")
+        for name in peers:
             lines.append(f"    {{{database_name(name)}}}")
         lines.append("}")
     open(args.edits, "w").write("\n".join(lines) + "\n")
@@ -272,6 +303,7 @@ def main():
         f"cells to add {len(cone) + len(added)} (cone cells and added flops, before repair)",
         f"new nets {len(internal)}",
         "boundary nets " + ", ".join(f"{kind} {count}" for kind, count in sorted(boundary_kinds.items())),
+        f"added registers behind clock gates {len(gates)}",
         f"nets to reroute at least {len(internal) + len(boundary) + len(changed)} "
         "(new nets, boundary nets that gain loads, changed registers' old D nets)",
         "cone cells by master: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())),

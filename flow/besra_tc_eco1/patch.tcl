@@ -19,7 +19,6 @@ connect_supplies
 eco_spread $added $eco_place_rounds
 eco_retap $added
 eco_spread $added $eco_place_rounds
-eco_isolate $added $eco_isolation_buffer $eco_isolation_distance
 eco_legalize $eco_max_displacement
 
 # CLOCK, SCAN AND DEAD LOGIC

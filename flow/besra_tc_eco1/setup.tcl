@@ -18,10 +18,6 @@ set eco_place_rounds 30
 set eco_spread_fanout 16                ;# loads of a released net that no longer pulls
 set eco_tree_nets 8                     ;# nets of a released buffer tree that new pins tap
 set eco_new_cells_file $build_dir/new_cells.txt
-# Released registers whose new loads lie further away drive them through a
-# buffer of their own.
-set eco_isolation_buffer BUFx2_ASAP7_75t_L
-set eco_isolation_distance 10           ;# um
 
 # REPAIR
 # Slew and setup of the touched nets are repaired before routing, hold on

@@ -209,9 +209,45 @@ proc eco_spread {added rounds} {
     foreach inst $added {
         if {![[$inst getMaster] isSequential]} continue
         set points [eco_cone_sources $inst $new]
+        set peers {}
+        foreach entry $::eco_flops {
+            lassign $entry flop clock names
+            if {$flop eq $inst && [string match gate_* $clock]} {
+                set peers $names
+            }
+        }
+        if {![llength $points]} {
+            # A cone of new cells alone: the gate's registers stand for it.
+            foreach name $peers {
+                set peer [[ord::get_db_block] findInst $name]
+                if {$peer ne "NULL"} {
+                    lappend points [eco_inst_center $peer]
+                }
+            }
+        }
         if {![llength $points]} continue
         set x [eco_median [lmap point $points { lindex $point 0 }]]
         set y [eco_median [lmap point $points { lindex $point 1 }]]
+        # A flop behind a clock gate goes beside the gate's register nearest
+        # to that point, so that its clock leaf lies beside it.
+        foreach entry $::eco_flops {
+            lassign $entry flop clock peers
+            if {$flop ne $inst || ![string match gate_* $clock]} continue
+            set best ""
+            foreach name $peers {
+                set peer [[ord::get_db_block] findInst $name]
+                if {$peer eq "NULL"} continue
+                lassign [eco_inst_center $peer] px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set near [list $px $py]
+                }
+            }
+            if {$best ne ""} {
+                lassign $near x y
+            }
+        }
         dict set spot [$inst getName] [list $x $y]
         dict set anchored [$inst getName] 1
         puts [format "eco: %s held at the median of %d cone sources, (%.1f, %.1f) um" [$inst getName] [llength $points] \
@@ -273,8 +309,22 @@ proc eco_spread {added rounds} {
                 }
             }
             if {![llength $points]} continue
-            set best [list [eco_median [lmap point $points { lindex $point 0 }]] \
-                [eco_median [lmap point $points { lindex $point 1 }]]]
+            # The point, among those of its nets, nearest to all the others:
+            # a cone's cells so stand at their inputs across the whole width
+            # of a crowded strip, instead of all at the strip's middle.
+            set best ""
+            foreach candidate $points {
+                lassign $candidate cx cy
+                set cost 0
+                foreach point $points {
+                    lassign $point px py
+                    set cost [expr {$cost + abs($px - $cx) + abs($py - $cy)}]
+                }
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $candidate
+                    set best_cost $cost
+                }
+            }
             set name [$inst getName]
             if {![dict exists $spot $name] || [dict get $spot $name] ne $best} {
                 incr moved
@@ -467,7 +517,8 @@ proc eco_stitch_flops {} {
     }
     set orphans {}
     foreach entry $::eco_flops {
-        lassign $entry inst clock
+        set inst [lindex $entry 0]
+        set clock [clock_source $inst]
         set shortest [tcl::mathfunc::min {*}[lmap chain $chains {
             if {[clock_source [lindex $chain 2 0]] ne $clock} continue
             lindex $chain 1
