@@ -15,6 +15,11 @@ file mkdir $build_dir/reports
 # from the spot that their nets pull them to.
 set eco_max_displacement {40 10}        ;# um in x, rows in y
 set eco_place_rounds 30
+# Flops on a free-running clock are not held at their cone's sources: held
+# there, the result flags gathered all their cones in the middle of the south
+# edge strip, and the detailed route of one layout ended with 11,774
+# violations there.
+set eco_anchor_free_flops 0
 set eco_spread_fanout 16                ;# loads of a released net that no longer pulls
 set eco_tree_nets 8                     ;# nets of a released buffer tree that new pins tap
 set eco_new_cells_file $build_dir/new_cells.txt
@@ -40,3 +45,4 @@ set eco_scan_master SDFHx1_ASAP7_75t_L
 # first detailed pass 54,946 violations, nearly all where the cones gather the
 # result bits along the south edge, whose pins interleave the words.
 set eco_net_layers M2-M7
+set eco_route_retries 3

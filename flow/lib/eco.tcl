@@ -136,9 +136,11 @@ proc eco_inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# An added flop is held at the median of the existing cells and ports that
-# its D cone reads, so that a cone over many far sources ends beside them
-# and only the flop's own output runs far.
+# An added flop behind a clock gate is held beside the gate's register
+# nearest to the median of the existing cells and ports that its D cone
+# reads, so that its clock leaf lies beside it. Other added flops are held so
+# only if eco_anchor_free_flops is 1; else they go where their nets pull
+# them, like the cone cells.
 proc eco_cone_sources {flop new} {
     set points {}
     set seen [dict create]
@@ -208,6 +210,13 @@ proc eco_spread {added rounds} {
     set anchored [dict create]
     foreach inst $added {
         if {![[$inst getMaster] isSequential]} continue
+        set gated 0
+        foreach entry $::eco_flops {
+            if {[lindex $entry 0] eq $inst && [string match gate_* [lindex $entry 1]]} {
+                set gated 1
+            }
+        }
+        if {!$gated && !$::eco_anchor_free_flops} continue
         set points [eco_cone_sources $inst $new]
         set peers {}
         foreach entry $::eco_flops {
