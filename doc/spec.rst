@@ -730,3 +730,51 @@ Results beyond the FP32 range cannot occur (Accumulation), so an infinity in
 a result always comes from an infinite operand. A NaN can come from the
 operands or from the accumulation, when a reduction adds infinities of
 opposite signs from two slices.
+
+Layout of the ECO
+^^^^^^^^^^^^^^^^^
+
+The ECO is made on release 1.3's routed top, as make rebuilds it from release
+1.3's flow; the rebuilt top must equal release 1.3's in its final DEF, and
+the tile in its layout and views, byte for byte. The tiles, the floorplan, the
+pins, the placement of every released cell and the clock tree stay as
+released:
+
+* the patched copy is synthesized with the top's own script and settings;
+* the fan-in cones of the changed and added registers are cut from that
+  netlist, back to register outputs, block pins and ports, and brought in as
+  new cells, joined to the released registers by name; the gates of the
+  changed registers' old cones that drive nothing else are removed;
+* new cells are legalized in free sites near their nets with every released
+  cell locked;
+* each added flop takes the clock leaf of the nearest released flop on the
+  same clock, and the scan enable beside it, so no branch is added to the
+  tree;
+* the added ``clk_core`` flops join three of the shortest ``clk_core``
+  chains, one each, and the ``clk_fabric`` flops join chain 39, so the
+  ``clk_core`` chains still differ by one flop at most and no scan port
+  changes;
+* only the touched nets (those whose pins changed) are routed again, and only
+  they are repaired for slew, setup and hold, with every released cell and
+  untouched net held.
+
+The synthesized patch gives the figures that the ECO is held to before its
+first layout run (scripts/eco_cones.py):
+
+================================= =========================================
+Figure                            Derived from the patch
+================================= =========================================
+RTL lines                         70 added or changed, over three modules
+cone cells                        240 (88 of them inverters)
+cells added                       246, the cone cells and the six flops,
+                                  before repair
+nets rerouted                     at least 582: 246 new nets, 333 released
+                                  nets that the cones read, and the three
+                                  old D nets of the changed registers
+cells moved                       0
+================================= =========================================
+
+The cones read 248 bits of ``result_data`` (the exponent and fraction of each
+of the eight words), whose registers stand along the south edge beside their
+pins. The pins interleave the eight words over the whole edge, so each cone
+gathers bits from across the die's width.

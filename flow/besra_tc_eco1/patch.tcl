@@ -34,9 +34,15 @@ close $out
 # SLEW AND SETUP OF THE TOUCHED NETS
 # On the placement's estimates, with every start cell and untouched net
 # held, so that only the new cells and the touched nets change.
+# Hold comes first, since the router's setup repair takes itself back where
+# it costs hold slack on ends that already miss.
+eco_limit_hold_ends [dict keys $eco_touched]
 eco_hold_start
 estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_hold_by_cost $hold_delay_cells $eco_hold_margin $eco_setup_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -setup -setup_margin $eco_place_setup_margin -skip_cell_moves
 eco_free_start
 eco_touch_new_cells

@@ -15,11 +15,11 @@ file mkdir $build_dir/reports
 # from the spot that their nets pull them to.
 set eco_max_displacement {40 10}        ;# um in x, rows in y
 set eco_place_rounds 30
-# Flops on a free-running clock are not held at their cone's sources: held
-# there, the result flags gathered all their cones in the middle of the south
-# edge strip, and the detailed route of one layout ended with 11,774
-# violations there.
-set eco_anchor_free_flops 0
+# Flops on a free-running clock are held at the median of their cones'
+# sources too: left to their nets, the result flags went north beside the
+# register read, and their cones' paths from the south edge missed setup by
+# 423 ps after repair on one layout.
+set eco_anchor_free_flops 1
 set eco_spread_fanout 16                ;# loads of a released net that no longer pulls
 set eco_tree_nets 8                     ;# nets of a released buffer tree that new pins tap
 set eco_new_cells_file $build_dir/new_cells.txt
@@ -28,10 +28,10 @@ set eco_new_cells_file $build_dir/new_cells.txt
 # Slew and setup of the touched nets are repaired before routing, hold on
 # the extracted wires after it; the margins are the released ECO's.
 set eco_slew_margin 10                  ;# percent
-# Before routing the touched paths are repaired to a wider margin, since
-# their long wires come out slower routed than estimated (-166 ps routed on
-# one layout whose estimate met the period).
-set eco_place_setup_margin 80           ;# ps
+# Before routing the touched paths are repaired to a wide margin, since
+# their long wires come out far slower routed than estimated (-427 ps routed
+# on one layout whose estimate met the period).
+set eco_place_setup_margin 250          ;# ps
 
 # SCAN
 # Added flops join the shortest chains of their clock, one flop a chain, next
