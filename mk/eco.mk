@@ -62,7 +62,8 @@ check-eco-start-fault: build/besra_tc/8_final.odb
 ECO_CHECK_VARS := CHECK_TOP=build/signoff/besra_tc_eco1 CHECK_TOP_GDS=build/besra_tc_eco1/eco_3_final.gds \
     CHECK_TOP_VIEWS=build/besra_tc_eco1/views CHECKS_BUILD=build/checks_eco1 CHECK_BENCH=build/eco1/src/tb/besra_tc_tb.sv
 checks-eco1: build/eco1/design.json
-	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+	@status=0; $(MAKE) --no-print-directory check-eco-except || status=1; \
+	    $(MAKE) --no-print-directory checks $(ECO_CHECK_VARS) || status=1; exit $$status
 
 # The hand-off folder from the ECO'd top and the released tile.
 ECO_HANDOFF_VARS := HANDOFF_LAYOUTS="eco-final views-besra_tc_eco1" TOP_SIGNOFF=build/signoff/besra_tc_eco1 \
@@ -86,3 +87,15 @@ eco-cases-check: $(ECO_DIR)/design.json
 	$(PYTHON) $(ECO_SRC)/model/test_model.py
 
 .PHONY: eco-cases-check
+
+# EXCEPTIONS OF THE FROZEN CHECK
+# The configuration lists the flops that the ECO adds and the start cells that
+# it removes; check-eco-except holds that list to the ECO's own records, and
+# eco-except writes it anew from them.
+ECO_FROZEN = $(PYTHON) scripts/eco_frozen.py --config signoff/besra_tc_eco1.toml \
+    --removed build/besra_tc_eco1/removed_cells.txt --edits build/besra_tc_eco1/edits.tcl
+check-eco-except: build/besra_tc_eco1/eco_1_patch.odb
+	$(ECO_FROZEN)
+eco-except: build/besra_tc_eco1/eco_1_patch.odb
+	$(ECO_FROZEN) --write
+.PHONY: check-eco-except eco-except

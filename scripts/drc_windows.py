@@ -208,6 +208,7 @@ def main():
                              f"from this DEF's die area and {TILE_MASTER} instances")
     parser.add_argument("--lef", action="append", default=[],
                         help="with --def, a LEF giving the SIZE of masters in the DEF; every master needs one")
+    parser.add_argument("--need", help="windows that must be drawn, column,row one a line (# starts a comment)")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a DRC check")
     args = parser.parse_args()
     if args.layout and not args.lef:
@@ -238,6 +239,17 @@ def main():
             print("".join(str(min(drawn[(c, row)], 9)) if (c, row) in drawn else "." for c in range(args.columns)))
     if missing and len(missing) <= 40:
         print("not drawn: " + " ".join(f"{c},{r}" for c, r in missing))
+    if args.need:
+        needed = set()
+        for line in open(args.need):
+            line = line.split("#")[0].strip()
+            if line:
+                column, row = (int(value) for value in line.split(","))
+                needed.add((column, row))
+        left = sorted(needed - union)
+        print(f"drc_windows: {len(needed) - len(left)} of {len(needed)} needed windows drawn")
+        if left:
+            print("needed, not drawn: " + " ".join(f"{c},{r}" for c, r in left))
     if args.layout:
         try:
             classify(args, files_read)

@@ -827,3 +827,41 @@ proc eco_retap {added} {
     }
     puts "eco: $moved new pins moved onto buffer trees of their signals"
 }
+
+# DRIVE OF THE CONES
+# A new gate whose output net spans more than min_span um takes the
+# strongest size of its own function and flavour that the libraries allow,
+# since the cones' nets cross the die and the synthesized sizes are the
+# smallest.
+proc eco_upsize_far_drivers {min_span} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set resized 0
+    foreach inst [eco_new_cells] {
+        set master [$inst getMaster]
+        if {[$master isSequential]} continue
+        if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base size flavour]} continue
+        set span 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            set box [[$term getNet] getTermBBox]
+            set span [expr {max($span, ([$box dx] + [$box dy]) / double($units))}]
+        }
+        if {$span <= $min_span} continue
+        set best ""
+        foreach cell [get_lib_cells -quiet ${base}x*_$flavour] {
+            set name [get_name $cell]
+            if {![regexp "^${base}x(\[0-9\]+)(p\[0-9\]+)?f?_$flavour\$" $name -> whole]} continue
+            if {[get_property $cell dont_use]} continue
+            if {$best eq "" || $whole > $best_size} {
+                set best $name
+                set best_size $whole
+            }
+        }
+        if {$best ne "" && $best ne [$master getName]} {
+            replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $best
+            incr resized
+        }
+    }
+    puts "eco: $resized new gates with nets over $min_span um take their strongest size"
+}
