@@ -131,3 +131,27 @@ layers = ["M8", "M9", "V7", "V8"]
 except = ["u_control.flags_seen$_DFF_P_", "u_control.result_inf$_DFF_P_", "u_control.result_nan$_DFF_P_",
           "u_regs.flags_clear[0]$_DFFE_PP_", "u_regs.flags_clear[1]$_DFFE_PP_", "u_regs.flags_toggle$_DFFE_PP_"]
 reason = "the six flops that ECO 1 adds join the clock tree on existing leaves, and the cells that it removes are the dead logic of the changed registers' old cones and of the scan hops that the new flops split"
+
+# GOALS OF THE ECO
+# Derived from the synthesized patch before the ECO's first layout run (the
+# specification, ECO 1): all 246 cells of the patch added, at least the 582
+# nets that it touches rerouted, and no start cell moved. The repairs of the
+# touched nets add cells beyond the patch's, and the router reroutes nets
+# beside the touched ones; both are in the ECO's run record.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = 246
+
+[[goal]]
+figure = "nets_rerouted"
+min = 582
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
