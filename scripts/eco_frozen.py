@@ -40,6 +40,7 @@ def block(flops, removed):
     for name in flops + removed:
         lines.append(f'    "{name}",')
     lines[-1] = lines[-1].rstrip(",")
+    lines.append("]")
     return "\n".join(lines) + "\n"
 
 

@@ -128,8 +128,50 @@ reason = "the top's own flops are swapped to scan flops after the floorplan and 
 start = "build/besra_tc/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["u_control.flags_seen$_DFF_P_", "u_control.result_inf$_DFF_P_", "u_control.result_nan$_DFF_P_",
-          "u_regs.flags_clear[0]$_DFFE_PP_", "u_regs.flags_clear[1]$_DFFE_PP_", "u_regs.flags_toggle$_DFFE_PP_"]
+except = [
+    "u_control.flags_seen$_DFF_P_",
+    "u_control.result_inf$_DFF_P_",
+    "u_control.result_nan$_DFF_P_",
+    "u_regs.flags_clear[0]$_DFFE_PP_",
+    "u_regs.flags_clear[1]$_DFFE_PP_",
+    "u_regs.flags_toggle$_DFFE_PP_",
+    "_28486_",
+    "_28513_",
+    "_28514_",
+    "_28515_",
+    "_28516_",
+    "_30550_",
+    "_30552_",
+    "_30553_",
+    "_30559_",
+    "_30560_",
+    "_30564_",
+    "_30565_",
+    "_30566_",
+    "_30567_",
+    "_30569_",
+    "_30570_",
+    "_30572_",
+    "_30573_",
+    "_30576_",
+    "_30577_",
+    "_30578_",
+    "_30582_",
+    "_30587_",
+    "_30589_",
+    "_30593_",
+    "_30594_",
+    "_30598_",
+    "_30602_",
+    "_30603_",
+    "_30604_",
+    "_30605_",
+    "load_slew100250",
+    "load_slew100251",
+    "max_length101606",
+    "max_length86165",
+    "max_length87976"
+]
 reason = "the six flops that ECO 1 adds join the clock tree on existing leaves, and the cells that it removes are the dead logic of the changed registers' old cones and of the scan hops that the new flops split"
 
 # GOALS OF THE ECO
