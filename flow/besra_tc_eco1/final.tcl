@@ -5,8 +5,10 @@ open_stage eco_2_repair $sdc $macro_libs
 # FILL
 # The fill cells that the ECO took out come back in every gap that no new
 # cell took; the filler placement names a cell by its row and site, so an
-# unchanged gap gets back the cell it had.
+# unchanged gap gets back the cell it had. The empty two-site rows at the
+# west edge (fill_row_levels) have no rails and stay empty, as released.
 filler_placement $fill_cells
+remove_level_row_fill
 connect_supplies
 check_placement -verbose
 

@@ -6,6 +6,7 @@ read_sdc $sdc
 set_kit_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_record_start
+eco_lock_start
 
 # The router's edit session records every edit from here on
 # (FLOW_ECO_ROUTE names its procedures).
@@ -56,5 +57,6 @@ eco_route_finish [list -droute_time_limit $eco_route_time_limit -verbose 1] \
     [list -ext_model_file $platform_dir/rcx_patterns.rules]
 eco_write_touched $eco_touched_file
 eco_write_new_cells $eco_new_cells_file
+eco_unlock_start
 save_stage eco_1_patch
 report_stage eco_1_patch

@@ -7,6 +7,7 @@ foreach name $touched {
     dict set eco_touched $name 1
 }
 eco_read_start $eco_new_cells_file
+eco_lock_start
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
@@ -38,6 +39,7 @@ eco_route_finish [list -droute_time_limit $eco_route_time_limit -verbose 1] \
 eco_write_touched $eco_touched_file.repair
 eco_write_new_cells $eco_new_cells_file.repair
 
+eco_unlock_start
 save_stage eco_2_repair
 report_stage eco_2_repair
 eco_report_touched [dict keys $eco_touched] $build_dir/reports/eco_2_repair.touched.rpt

@@ -353,8 +353,7 @@ proc eco_spread {added rounds} {
     }
 }
 
-# Legalization moves only the cells that the start database did not hold:
-# every start cell is locked and given back its status afterwards.
+# Legalization moves only the cells that the start database did not hold.
 proc eco_record_start {} {
     set ::eco_start_cells [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -395,16 +394,26 @@ proc eco_new_cells {} {
 }
 
 proc eco_legalize {max_displacement} {
-    set held {}
+    detailed_placement -max_displacement $max_displacement
+}
+
+# Every start cell stays locked through a stage, through the router's edit
+# session too, which otherwise moved a start buffer by one site on one
+# layout; eco_unlock_start gives them back their status before the database
+# is saved.
+proc eco_lock_start {} {
+    set ::eco_locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $::eco_start_cells [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend held $inst
+            lappend ::eco_locked $inst
             $inst setPlacementStatus LOCKED
         }
     }
-    detailed_placement -max_displacement $max_displacement
-    foreach inst $held {
+}
+
+proc eco_unlock_start {} {
+    foreach inst $::eco_locked {
         $inst setPlacementStatus PLACED
     }
 }
@@ -826,4 +835,29 @@ proc eco_retap {added} {
         }
     }
     puts "eco: $moved new pins moved onto buffer trees of their signals"
+}
+
+# Fill cells that the filler placement put in the empty rows beside the tile
+# rows, which have no supply rails.
+proc remove_level_row_fill {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach row [$block getRows] {
+        if {[string match level_row_* [$row getName]]} {
+            lappend boxes [$row getBBox]
+        }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller]} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "eco: $removed fill cells taken out of the empty rows beside the tile rows"
 }
