@@ -6,12 +6,12 @@ read_sdc $sdc
 set_kit_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_record_start
-eco_lock_start
 
 # The router's edit session records every edit from here on
 # (FLOW_ECO_ROUTE names its procedures).
 source $::env(FLOW_ECO_ROUTE)
 remove_fillers
+eco_lock_start
 eco_route_begin
 
 # CONES AND FLOPS

@@ -7,7 +7,6 @@ foreach name $touched {
     dict set eco_touched $name 1
 }
 eco_read_start $eco_new_cells_file
-eco_lock_start
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
@@ -20,6 +19,7 @@ eco_report_touched $touched $build_dir/reports/eco_1_patch.touched.rpt
 # every start cell locked, and routed in the router's edit session.
 source $::env(FLOW_ECO_ROUTE)
 remove_fillers
+eco_lock_start
 eco_route_begin
 eco_limit_hold_ends $touched
 eco_hold_start

@@ -406,15 +406,20 @@ proc eco_lock_start {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $::eco_start_cells [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend ::eco_locked $inst
+            lappend ::eco_locked [$inst getName]
             $inst setPlacementStatus LOCKED
         }
     }
 }
 
+# Cells that the stage removed are passed over.
 proc eco_unlock_start {} {
-    foreach inst $::eco_locked {
-        $inst setPlacementStatus PLACED
+    set block [ord::get_db_block]
+    foreach name $::eco_locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
 
