@@ -9,7 +9,11 @@ result port and AXI4-Lite slave on the north and south edges. The ports and
 registers are given in the Besra-TC interface, and the behaviour in the
 Besra-TC specification.
 
-Unless a figure names another run, the figures of these notes come from
+Release 1.4 (commit 2a8fe6d) adds ``RESULT_FLAGS`` and ``REVISION`` as
+ECO 1 on release 1.3's top. These notes give release 1.4's hand-off files
+(Hand-off folder, Release 1.4), and the README its timing, clocks and power;
+the other figures were not measured again on the ECO'd top unless they name
+release 1.4. Unless a figure names another run, they come from
 release 1.3 (runs 21 and 22 of the run table), the final layouts of the whole
 sign-off runs of the tile and the top from one ``make signoff`` of a clean
 checkout of commit fcced76. The project's own checks ran on the outputs of
@@ -527,6 +531,41 @@ File                            What it is for                                 M
 ``besra_tile/besra_tile_*.lib`` the tile's port timing at SS, TT and FF        the tile's views stage; held to the routed
                                                                                tile by ``make check-liberty-ports``
 =============================== ============================================== ===========================================
+
+Release 1.4
+^^^^^^^^^^^
+
+The release run of release 1.4 (commit 2a8fe6d) built the folder from the
+ECO'd top (run 24) and the released tile (run 23, byte for byte run 21's
+layout and views). The tile's files are unchanged, and so is the macro's LEF,
+since ECO 1 keeps pins and outline. The GDS, the netlist, the parasitics, the
+Liberty views and the two SDCs changed (checksums shortened to 16 digits; the
+full ones are in ``SHA256SUMS``). The hand-off SDCs give the project's port
+slacks within 0.000 ps on all 4,924 of them, and the tile cell in the macro's
+GDS holds 9,439,130 shapes, as in release 1.3::
+
+    handoff_sdc: PASS largest difference 0.000 ps over 4924 port slacks of 2 modes at SS (at most 0.01 ps), 0 faults, 113 s
+
+==================================== ======= ==================== ====================
+File                                 Status  Release 1.4 sha256   Release 1.3 sha256  
+==================================== ======= ==================== ====================
+``besra_tc/besra_tc.gds``            changed ed0bc3f7d7b97514...  9ffe5d9ac7b4afbe... 
+``besra_tc/besra_tc.lef``            same    4b74899070ba6d21...  4b74899070ba6d21... 
+``besra_tc/besra_tc.v``              changed 435bb5c5814f63eb...  2121c281835096d8... 
+``besra_tc/besra_tc_FF.spef``        changed 4b3b2fc317f0dba1...  8d7ba4305b232c9c... 
+``besra_tc/besra_tc_SS.spef``        changed 4b3b2fc317f0dba1...  8d7ba4305b232c9c... 
+``besra_tc/besra_tc_TT.spef``        changed 4b3b2fc317f0dba1...  8d7ba4305b232c9c... 
+``besra_tc/besra_tc_ff.lib``         changed 78b463180592d210...  0fee200e41616b56... 
+``besra_tc/besra_tc_func.sdc``       changed 1f5e017ddbfb090f...  0f74e9483472580a... 
+``besra_tc/besra_tc_scan_shift.sdc`` changed 3f21118414917465...  1f9fbdeae586d613... 
+``besra_tc/besra_tc_ss.lib``         changed 643ffd80d8a25cbf...  b8cbd0927d684065... 
+``besra_tc/besra_tc_tt.lib``         changed ea0c0dfbfa00b56f...  22e3474c22285414... 
+``besra_tile/besra_tile.gds``        same    313acac558bb8983...  313acac558bb8983... 
+``besra_tile/besra_tile.lef``        same    77724edb771ce932...  77724edb771ce932... 
+``besra_tile/besra_tile_ff.lib``     same    73f4477e952610f7...  73f4477e952610f7... 
+``besra_tile/besra_tile_ss.lib``     same    c81a1e4347d7f9e0...  c81a1e4347d7f9e0... 
+``besra_tile/besra_tile_tt.lib``     same    639a7ce7d4a70648...  639a7ce7d4a70648... 
+==================================== ======= ==================== ====================
 
 Estimates: every path through a bank and the banks' power rest on the
 abstract ``fakeram_256x64`` model, which has one typical Liberty for all

@@ -31,6 +31,8 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 20    besra_tile sign-off, final  +82.2   0        +9.7    0        0     16,182   2,755.8   tile_setup.rst
 21    besra_tile sign-off, final  +82.2   0        +9.7    0        0     16,182   2,755.8   besra_tile_signoff.txt
 22    besra_tc   sign-off, final  +74.0   0        +2.5    0        0     41,810   7,573.2   besra_tc_signoff.txt
+23    besra_tile sign-off, final  +82.2   0        +9.7    0        0     16,182   2,755.8   release_1_4_run.txt
+24    besra_tc   ECO 1, final     +26.2   0        +2.6    0        0     42,721   7,646.2   eco_1.rst
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -64,3 +66,9 @@ commit fcced76 with an empty build folder (``release_1_3_run.txt``,
 ``release_1_3.rst``); the tile is the same layout as row 20. The console
 excerpts of rows 18 and 19 were replaced by those of rows 21 and 22.
 Timing from row 8 on is with propagated clocks and extracted parasitics.
+
+Rows 23 and 24 are release 1.4: one ``make signoff`` from a clean checkout of
+commit 2a8fe6d with an empty build folder (``release_1_4_run.txt``). Row 23
+is the tile's whole run on the rebuilt tile, byte for byte the layout of row
+21; row 24 is the whole run of ECO 1 on release 1.3's rebuilt top
+(``besra_tc_eco1``), the configuration's first recorded run.

@@ -13,6 +13,20 @@ besra_tc,setup_slack_ns,0.074025
 besra_tc,synth_cells,26133
 besra_tc,timed_endpoints,52512
 besra_tc,wire_length_um,997026
+besra_tc_eco1,bench_vectors_per_cycle,1
+besra_tc_eco1,cell_area_um2,7646.2
+besra_tc_eco1,core_area_um2,60057.3
+besra_tc_eco1,die_area_um2,60547.1
+besra_tc_eco1,excepted_endpoints,8
+besra_tc_eco1,exceptions,6
+besra_tc_eco1,hold_slack_ns,0.00258
+besra_tc_eco1,max_delays_ns,1
+besra_tc_eco1,period_ns,1
+besra_tc_eco1,power_mw,82.5892
+besra_tc_eco1,setup_slack_ns,0.026183
+besra_tc_eco1,synth_cells,26209
+besra_tc_eco1,timed_endpoints,52536
+besra_tc_eco1,wire_length_um,1.03313e+06
 besra_tile,bench_vectors_per_cycle,1
 besra_tile,cell_area_um2,2755.81
 besra_tile,core_area_um2,4112
