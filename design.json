@@ -74,7 +74,9 @@
    "+test=reset_core",
    "+test=reset_fabric",
    "+test=reset_both",
-   "+test=axi"
+   "+test=axi",
+   "+test=flags",
+   "+test=flags_reset"
   ]
  },
  "spec": "doc/spec.rst",

@@ -137,14 +137,16 @@ class Case:
                         detail = {}
                         after = model.accumulate(before, total, detail)
                         accumulators[t][j] = after
+                        if total[0] == 'inf' and model.fp32_is_inf(before) and before >> 31 != total[1]:
+                            count['opposite_infinities'] += 1
                         if total[0] == 'finite' and not model.fp32_is_nan(before) \
                                 and not model.fp32_is_inf(before):
                             count['round_' + detail['rounding']] += 1
                             self.measure_carry(before, total, after)
                             self.measure_add(before, total)
         for data, last in beats:
-            for t in range(8):
-                word = (data >> (32 * t)) & model.FP32_MASK
+            words = [(data >> (32 * t)) & model.FP32_MASK for t in range(8)]
+            for t, word in enumerate(words):
                 if model.fp32_is_nan(word):
                     count['result_nan'] += 1
                 elif model.fp32_is_inf(word):
@@ -153,6 +155,12 @@ class Case:
                     count['result_zero'] += 1
                 else:
                     count['result_finite'] += 1
+            special = [t for t, word in enumerate(words) if model.fp32_is_nan(word) or model.fp32_is_inf(word)]
+            if special and len(special) < 8:
+                count['mixed_beat'] += 1
+            if len(special) == 1:
+                kind = 'nan' if model.fp32_is_nan(words[special[0]]) else 'inf'
+                self.lanes['lone_%s_word' % kind].add(special[0])
 
     def measure_block(self, xs, ws, fx, fw, tile):
         count = self.coverage
@@ -732,7 +740,67 @@ def edges(num_acc, seed):
     return case
 
 
-CASES = [workload, formats, vsweep, backpressure, resets, row, lanes, edges]
+# RESULT FLAGS
+# Row 8o + t of a block reaches tile t at offset o in row mode, so a special code in rows 9o (tile o) or 9o + 4
+# (tile o + 4) makes one word of each beat non-finite and leaves the other seven finite. The stream elements are
+# positive and nonzero, so a product takes the sign of its stationary element and never pairs zero with infinity.
+
+def positive_finite(rng):
+    return nonzero_finite(rng) & 0x7F
+
+
+def special_rows_block(rng, rows):
+    """Finite nonzero rows, with the code rows[r] in one lane of each row r named."""
+    block = [[nonzero_finite(rng) for _ in range(32)] for _ in range(32)]
+    for r, special in rows.items():
+        block[r][rng.randrange(32)] = special
+    return block
+
+
+def flags(num_acc, seed):
+    case = Case('flags', num_acc, seed)
+    rng = case.rng
+    low = [9 * offset for offset in range(4)]
+    high = [9 * offset + 4 for offset in range(4)]
+    pairs = [8 * offset + t for offset in range(4) for t in (offset, 7 - offset)]
+    blocks = [
+        special_rows_block(rng, {r: 0x7C if r % 2 == 0 else 0xFC for r in low}),
+        special_rows_block(rng, {r: 0x7C if r % 2 == 0 else 0xFC for r in high}),
+        special_rows_block(rng, {r: rng.choice(NAN_CODES[E5M2]) for r in low}),
+        special_rows_block(rng, {r: rng.choice(NAN_CODES[E5M2]) for r in high}),
+        special_rows_block(rng, {r: 0x7C for r in pairs}),
+        special_rows_block(rng, {r: 0xFC for r in pairs}),
+        special_rows_block(rng, dict([(9 * offset, 0x7C) for offset in range(4)] +
+                                     [(8 * offset + (offset + 5) % 8, 0x7F) for offset in range(4)])),
+        special_rows_block(rng, {}),
+    ]
+    for block, rows in enumerate(blocks):
+        case.fill_block(block, rows, interleaved_rows())
+
+    def vectors(count):
+        return [[positive_finite(rng) for _ in range(32)] for _ in range(count)]
+
+    # an infinity, then a NaN, alone in each word
+    for first in (0, 2):
+        table = [(first + half, offset) for half in (0, 1) for offset in range(4)]
+        case.job(2, 1, 8, 0, first // 2, E5M2, table, vectors(16))
+
+    # +inf from the first slice and -inf from the second give NaN in words o and 7 - o
+    table = [(block, offset) for offset in range(4) for block in (4, 5)]
+    case.job(2, 2, 4, 0, E4M3, E5M2, table, vectors(16))
+
+    # finite words only
+    case.job(4, 2, 2, 0, E5M2, E5M2, [(7, offset) for offset in range(4)], vectors(16))
+
+    # an infinity and a NaN in one beat
+    case.job(2, 1, 4, 0, E4M3, E5M2, [(6, offset) for offset in range(4)], vectors(8))
+
+    # infinities of one sign from two slices, then of both signs in different words: no NaN
+    case.job(2, 2, 2, 0, E5M2, E5M2, [(4, 0), (4, 1), (4, 2), (5, 3)], vectors(8))
+    return case
+
+
+CASES = [workload, formats, vsweep, backpressure, resets, row, lanes, edges, flags]
 
 
 # README
@@ -759,6 +827,8 @@ COVERAGE_ROWS = [
     ('result_nan', 'NaN result words'),
     ('result_inf', 'infinite result words'),
     ('result_zero', '+0 result words'),
+    ('opposite_infinities', 'infinities of opposite sign from two slices'),
+    ('mixed_beat', 'beats with finite and non-finite words'),
     ('zero_block_ahead', 'zero block sums above a nonzero accumulator'),
 ]
 
@@ -775,6 +845,8 @@ LANE_ROWS = [
     ('lane_subnormal_x0', 'tile lanes with an E4M3 subnormal stream term'),
     ('lane_subnormal_x1', 'tile lanes with an E5M2 subnormal stream term'),
     ('add_positions', 'leading-one positions of the FP32 add (1 to 30)'),
+    ('lone_inf_word', 'words that alone are infinite in their beat (0 to 7)'),
+    ('lone_nan_word', 'words that alone are NaN in their beat (0 to 7)'),
 ]
 
 DESCRIPTIONS = {
@@ -805,6 +877,11 @@ DESCRIPTIONS = {
              'remainder, reaching every leading-one position of the FP32 add twice, and with zero '
              'block sums whose emax lies far above a small accumulator. The last jobs read all 16 '
              'slice table entries and run S = 17, S = 9 and R = 31.',
+    'flags': 'Blocks with an infinity or a NaN in one row of each offset, so that one word of a beat is '
+             'non-finite and seven are finite. Jobs (V = 2 or 4) put an infinity, then a NaN, alone in each '
+             'word, reach NaN by adding +inf and -inf from two slices of a reduction, give finite words only, '
+             'put an infinity and a NaN in one beat, and add infinities that give no NaN. The RESULT_FLAGS '
+             'runs use it.',
 }
 
 

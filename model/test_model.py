@@ -559,6 +559,9 @@ class TestCases(ModelCase):
     def test_row(self):
         self.check(self.replay('row'), [])
 
+    def test_flags(self):
+        self.check(self.replay('flags'), [])
+
 
 # RUNNER
 

@@ -57,6 +57,11 @@ module besra_tc (
   wire         row_value;
   wire         start_seen;
   wire         row_seen;
+  wire         flags_toggle;
+  wire [1:0]   flags_clear;
+  wire         flags_seen;
+  wire         result_inf;
+  wire         result_nan;
   wire         start;
   wire         last_core;
   wire         busy;
@@ -176,9 +181,13 @@ module besra_tc (
     .fill_busy               (fill_busy),
     .start_seen              (start_seen),
     .row_seen                (row_seen),
+    .flags_seen              (flags_seen),
+    .result_flags            ({result_nan, result_inf}),
     .start_toggle            (start_toggle),
     .row_toggle              (row_toggle),
     .row_value               (row_value),
+    .flags_toggle            (flags_toggle),
+    .flags_clear             (flags_clear),
     .shape_vectors           (shape_vectors),
     .shape_slices            (shape_slices),
     .shape_reductions        (shape_reductions),
@@ -198,13 +207,20 @@ module besra_tc (
     .row_value       (row_value),
     .job_end         (job_end),
     .overflow_event  (fifo_overflow),
+    .flags_toggle    (flags_toggle),
+    .flags_clear     (flags_clear),
+    .result_taken    (result_valid & result_ready),
+    .result_words    (result_data),
     .start_seen      (start_seen),
     .row_seen        (row_seen),
     .start           (start),
     .last_core       (last_core),
     .busy            (busy),
     .done            (done),
-    .stream_overflow (stream_overflow)
+    .stream_overflow (stream_overflow),
+    .flags_seen      (flags_seen),
+    .result_inf      (result_inf),
+    .result_nan      (result_nan)
   );
 
   // STREAM INGRESS

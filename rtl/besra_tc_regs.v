@@ -30,9 +30,13 @@ module besra_tc_regs #(
   input  wire        fill_busy,
   input  wire        start_seen,
   input  wire        row_seen,
+  input  wire        flags_seen,
+  input  wire [1:0]  result_flags,
   output reg         start_toggle,
   output reg         row_toggle,
   output reg         row_value,
+  output reg         flags_toggle,
+  output reg  [1:0]  flags_clear,
   output reg  [4:0]  shape_vectors,
   output reg  [4:0]  shape_slices,
   output reg  [4:0]  shape_reductions,
@@ -43,17 +47,21 @@ module besra_tc_regs #(
 );
 
   localparam [31:0] IDENTITY = 32'h42544331;
+  localparam [31:0] REVISION = 32'd1;
   localparam [2:0]  WORD_ID = 3'd0;
   localparam [2:0]  WORD_STATUS = 3'd1;
   localparam [2:0]  WORD_START = 3'd2;
   localparam [2:0]  WORD_ROW_CONTROL = 3'd3;
   localparam [2:0]  WORD_JOB_SHAPE = 3'd4;
+  localparam [2:0]  WORD_RESULT_FLAGS = 3'd5;
+  localparam [2:0]  WORD_REVISION = 3'd6;
 
   reg         write_ready;
   reg         read_ready;
   wire        write_fire;
   wire        write_low;
   wire        write_slice;
+  wire        write_flags;
   wire        write_core;
   wire        start_request;
   wire        start_pending;
@@ -61,6 +69,7 @@ module besra_tc_regs #(
   wire        start_refused;
   wire        start_accepted;
   wire        row_accepted;
+  wire        flags_accepted;
   wire        slave_error;
 
   reg  [3:0]  status_copy;
@@ -87,7 +96,8 @@ module besra_tc_regs #(
   // WRITE DECODE
   assign write_low = (axi_awaddr[11:5] == 7'd0) & (axi_awaddr[4:2] <= WORD_JOB_SHAPE);
   assign write_slice = (axi_awaddr[11:6] == 6'd1);
-  assign write_core = write_low & ((axi_awaddr[4:2] == WORD_STATUS) | (axi_awaddr[4:2] == WORD_START) | (axi_awaddr[4:2] == WORD_ROW_CONTROL));
+  assign write_flags = (axi_awaddr[11:5] == 7'd0) & (axi_awaddr[4:2] == WORD_RESULT_FLAGS);
+  assign write_core = write_flags | write_low & ((axi_awaddr[4:2] == WORD_STATUS) | (axi_awaddr[4:2] == WORD_START) | (axi_awaddr[4:2] == WORD_ROW_CONTROL));
   assign start_request = write_low & (axi_awaddr[4:2] == WORD_START) & axi_wstrb[0] & axi_wdata[0];
   assign start_pending = (start_toggle != start_seen);
   assign shape_invalid = (shape_vectors == 5'd0) | (shape_vectors > NUM_ACC) | (shape_slices == 5'd0) | (shape_reductions == 5'd0);
@@ -95,6 +105,7 @@ module besra_tc_regs #(
   assign slave_error = write_core & core_closed | start_request & start_refused;
   assign start_accepted = write_fire & start_request & ~core_closed & ~start_refused;
   assign row_accepted = write_fire & write_low & (axi_awaddr[4:2] == WORD_ROW_CONTROL) & axi_wstrb[0] & ~core_closed;
+  assign flags_accepted = write_fire & write_flags & axi_wstrb[0] & ~core_closed;
 
   // WRITE RESPONSE
   always @(posedge clk) begin
@@ -126,6 +137,16 @@ module besra_tc_regs #(
       row_value <= axi_wdata[0];
     end else if (fabric_reset | core_closed) begin
       row_toggle <= row_seen;
+    end
+  end
+
+  // RESULT_FLAGS CLEAR
+  always @(posedge clk) begin
+    if (flags_accepted) begin
+      flags_toggle <= ~flags_toggle;
+      flags_clear <= axi_wdata[1:0];
+    end else if (fabric_reset | core_closed) begin
+      flags_toggle <= flags_seen;
     end
   end
 
@@ -192,6 +213,8 @@ module besra_tc_regs #(
         WORD_STATUS: read_word = {27'd0, status_copy, core_closed_fabric};
         WORD_ROW_CONTROL: read_word = {31'd0, row_copy};
         WORD_JOB_SHAPE: read_word = {5'd0, shape_stationary_format, shape_stream_format, shape_column, 3'd0, shape_reductions, 3'd0, shape_slices, 3'd0, shape_vectors};
+        WORD_RESULT_FLAGS: read_word = {30'd0, result_flags};
+        WORD_REVISION: read_word = REVISION;
         default: read_word = 32'd0;
       endcase
     end
