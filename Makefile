@@ -12,7 +12,6 @@ include mk/model.mk
 -include tools/flow.mk
 -include tools/flow_top.mk
 -include mk/checks.mk
--include mk/eco.mk
 -include tools/eco.mk
 include mk/ci.mk
 include mk/handoff.mk

@@ -5,10 +5,10 @@
 CI_OUT := build/signoff/ci
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: ci ci-model ci-function-tile ci-function-top ci-function-eco1 ci-layout ci-gate-tile ci-early-tile ci-early-top
+.PHONY: ci ci-model ci-function-tile ci-function-top ci-layout ci-gate-tile ci-early-tile ci-early-top
 
 ci: ci-model
-	$(MAKE) -j4 ci-function-tile ci-function-top ci-function-eco1 ci-layout
+	$(MAKE) -j4 ci-function-tile ci-function-top ci-layout
 	@echo "ci: all landing checks passed"
 
 ci-model: model-test cases-check reset-x-test
@@ -18,11 +18,6 @@ ci-function-tile:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/besra_tc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
-
-# The top as ECO 1 patches it: the patched copy's bench, coverage and mutants.
-ci-function-eco1:
-	$(MAKE) eco-source
-	$(SIGNOFF) run signoff/besra_tc_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/eco1_function
 
 ci-layout:
 	$(MAKE) FLOW_THREADS=4 place-besra_tile

@@ -60,18 +60,16 @@ handoff: $(HANDOFF_LAYOUTS)
 	@ls -l $(HANDOFF)/besra_tc $(HANDOFF)/besra_tile
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS: the tile and release 1.3's top,
-# the tile's sign-off run beside the top's layout and ECO 1 (which starts only
-# once the rebuilt top matches release 1.3), the sign-off run of the ECO'd
-# top, its views on the parasitics of that run, the project's checks on the
-# ECO'd top and the hand-off. The released top's own sign-off run is left
-# out: its layout is release 1.3's byte for byte, and release 1.3's run
-# signed it off. Each step runs only when every step before it has passed;
-# the first that fails ends the target with a line that names it, and no
-# hand-off folder is built. Within the checks step, every check runs even
-# after another has failed. It runs outside the landing checks.
-SIGNOFF_STEPS := "final-besra_tile views-besra_tile" "-j 2 signoff-besra_tile eco1" signoff-besra_tc_eco1 \
-    views-besra_tc_eco1 checks-eco1 handoff-eco1
+# Every level from a clean checkout to GDS, the sign-off command at each level
+# (the tile's run beside the top's layout, since only the top's level check
+# needs the tile's run), the top's views on the parasitics of its run, the
+# project's own checks, and the hand-off. Each step runs only when every step
+# before it has passed; the first that fails ends the target with a line that
+# names it, and no hand-off folder is built. Within the checks step, every
+# check runs even after another has failed. It runs outside the landing
+# checks.
+SIGNOFF_STEPS := "final-besra_tile views-besra_tile" "-j 2 signoff-besra_tile final-besra_tc" signoff-besra_tc \
+    views-besra_tc checks handoff
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \
