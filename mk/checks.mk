@@ -11,7 +11,7 @@ CHECK_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The cell models for simulation come from the typical Liberty of the
 # flavours that the netlists use.
-CHECK_MODEL_LIBS := $(foreach flavour,LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib \
+CHECK_MODEL_LIBS := $(foreach flavour,LVT SLVT RVT,$(CHECK_NLDM)/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib \
     $(CHECK_NLDM)/asap7sc7p5t_INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(CHECK_NLDM)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_211120.lib.gz))
 CHECK_BANK_MODEL := tb/models/fakeram_256x64.v

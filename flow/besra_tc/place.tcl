@@ -154,6 +154,16 @@ foreach entry [lsort -integer -index 0 $roots] {
 # bus through the far corners of the band, and repair follows placement here.
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 
+# SPARE CELLS
+# Placed in free sites once the cells are legal, before the chains are
+# stitched, so that the spare flops join them.
+detailed_placement
+set tile_top [expr {$band_top + $tile_height}]
+place_spares [list band [list $core_inset_x $band_bottom [expr {$die_width - $core_inset_x}] $band_top] \
+                   north [list $core_inset_x $tile_top [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]] \
+                   south [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] $margin_edge]] \
+    $spare_pitch $spare_gates $spare_flops $spare_tie scan_en $spare_dense $spare_dense_count
+
 # SCAN CHAINS
 # The 32 tile chains and chains 32 to 38 share the clk_core flops so that
 # their lengths differ by a flop at most, the spare flops going first to the

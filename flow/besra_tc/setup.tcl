@@ -10,6 +10,7 @@ source $level_dir/../lib/clock.tcl
 source $level_dir/../lib/rows.tcl
 source $level_dir/../lib/nets.tcl
 source $level_dir/../lib/hold.tcl
+source $level_dir/../lib/spares.tcl
 
 # DESIGN
 set design besra_tc
@@ -146,3 +147,16 @@ set top_chains 8
 set first_top_chain 32
 set fabric_chain 39
 source $tile_views/besra_tile_scan.tcl
+
+# SPARE CELLS
+# Clusters on a grid over the band and the north and south edge strips, the
+# rows where the top's own logic stands (the channels and the strips beside
+# the tile rows have no rows), each with one of every kind in RVT and a scan
+# flop on each clock. A grid cell that holds at least spare_dense_count
+# registers of the register file, the control, the scheduler or the result
+# drain gets a second cluster at their middle (the specification, Spare
+# cells).
+set spare_pitch 12.0                   ;# um
+set spare_flops {flop_core SDFHx1_ASAP7_75t_R clk_core flop_fabric SDFHx1_ASAP7_75t_R clk_fabric}
+set spare_dense {u_regs.* u_control.* u_sched.* u_drain.*}
+set spare_dense_count 40

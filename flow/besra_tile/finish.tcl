@@ -14,5 +14,5 @@ save_stage 6_final
 # go to the layers of the platform's map.
 set gds_dir $platform_dir/gds
 write_gds -tech $platform_dir/KLayout/asap7.lyt \
-    -cells [list $gds_dir/asap7sc7p5t_28_L_220121a.gds $gds_dir/asap7sc7p5t_28_SL_220121a.gds] \
+    -cells [list $gds_dir/asap7sc7p5t_28_L_220121a.gds $gds_dir/asap7sc7p5t_28_SL_220121a.gds $gds_dir/asap7sc7p5t_28_R_220121a.gds] \
     $build_dir/6_final.gds

@@ -11,6 +11,15 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # bus through the far corners of the band, and repair follows placement here.
 global_placement -timing_driven -density 0.7 -keep_resize_below_overflow 0
 
+# SPARE CELLS
+# Placed in free sites once the cells are legal, before the chains are
+# stitched, so that the spare flops join them.
+detailed_placement
+set core [[ord::get_db_block] getCoreArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+place_spares [list core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $units} }]] \
+    $spare_pitch $spare_gates $spare_flops $spare_tie scan_en
+
 # SCAN CHAINS
 # Stitched by location once the flops have places; both ends of each chain lie
 # near the pin edge. The flops of one clock gate stay together on a chain,

@@ -7,6 +7,7 @@ source $level_dir/../lib/stream.tcl
 source $level_dir/../lib/hold.tcl
 source $level_dir/../lib/report.tcl
 source $level_dir/../lib/pins.tcl
+source $level_dir/../lib/spares.tcl
 
 # DESIGN
 set design besra_tile
@@ -55,3 +56,10 @@ set hold_ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 # routed tile, against 461 with those ends taken by cost and no trim.
 set hold_cost_ports 0
 set hold_trim 1
+
+# SPARE CELLS
+# Clusters on a grid over the whole core (the specification, Spare cells),
+# each with one of every kind in RVT, the lowest-leakage flavour that the
+# derived distance allows, and one clk_core scan flop.
+set spare_pitch 12.0                   ;# um
+set spare_flops {flop_core SDFHx1_ASAP7_75t_R clk_core}

@@ -5,10 +5,9 @@ proc read_corner_libraries {macro_libs_by_corner} {
     set lib_dir $::platform_dir/lib/NLDM
     define_corners {*}[dict keys $macro_libs_by_corner]
     dict for {corner macro_libs} $macro_libs_by_corner {
-        set files [list asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+        set files [list asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
         foreach flavour {LVT SLVT RVT} {
             lappend files asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-            if {$flavour eq "RVT"} continue
             foreach group {SIMPLE AO OA} {
                 lappend files asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
             }

@@ -2,6 +2,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach lef $::env(IMAGE_LEFS) {
     read_lef $lef
 }

@@ -3,15 +3,15 @@ set build_dir $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
 # LVT gives flops, clock gates and the base logic; SLVT logic where timing needs
-# it. The RVT buffer library only serves the constraints' driving cell. The
-# corner is SS unless FLOW_CORNER names TT or FF.
+# it. RVT serves the constraints' driving cell and the spare cells, which are
+# placed by name (flow/lib/spares.tcl); the repairs never take it. The corner
+# is SS unless FLOW_CORNER names TT or FF.
 proc read_kit_libraries {macro_libs} {
     set lib_dir $::platform_dir/lib/NLDM
     set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-    set files [list asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+    set files [list asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
     foreach flavour {LVT SLVT RVT} {
         lappend files asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-        if {$flavour eq "RVT"} continue
         foreach group {SIMPLE AO OA} {
             lappend files asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
         }
@@ -29,6 +29,7 @@ proc read_kit_layouts {macro_lefs} {
     read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
     read_lef $::platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $::platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
     foreach lef $macro_lefs {
         read_lef $lef
     }
@@ -51,6 +52,9 @@ proc open_stage {stage sdc macro_libs} {
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+    if {[llength [info procs report_spares]]} {
+        report_spares $stage
+    }
 }
 
 # SUPPLIES
