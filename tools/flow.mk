@@ -10,7 +10,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TILE_RTL := $(sort $(wildcard rtl/besra_tile_*.v)) rtl/besra_tile.v
 TOP_RTL := $(TILE_RTL) rtl/besra_reset_sync.v rtl/besra_clock_gate.v rtl/besra_bank.v \
            $(sort $(wildcard rtl/besra_tc_*.v)) rtl/besra_tc.v
-LAYOUT_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl
+LAYOUT_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 TILE_VIEWS := $(BUILD)/besra_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/besra_tile.lef $(TILE_VIEWS)/besra_tile_ss.lib $(TILE_VIEWS)/besra_tile_clock_ff.tcl \
     $(TILE_VIEWS)/besra_tile_scan.tcl
