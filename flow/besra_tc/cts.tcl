@@ -62,7 +62,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_hold_by_cost $hold_delay_cells $hold_margin $setup_margin
 repair_timing -hold {*}$hold_repair_args -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 trim_hold_cells $hold_delay_cells $hold_margin $setup_margin
-deliver_block_inputs besra_tile $band_input_budgets $tile_clock_mean_ff $hold_delay_cells FF
+deliver_block_inputs besra_tile $band_input_budgets $tile_clock_latency_ff $hold_delay_cells FF
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose

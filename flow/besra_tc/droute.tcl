@@ -23,7 +23,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_hold_by_cost $hold_delay_cells $hold_margin $setup_margin
 repair_timing -hold {*}$hold_repair_args -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 trim_hold_cells $hold_delay_cells $hold_margin $setup_margin
-deliver_block_inputs besra_tile $band_input_budgets $tile_clock_mean_ff $hold_delay_cells FF
+deliver_block_inputs besra_tile $band_input_budgets $tile_clock_latency_ff $hold_delay_cells FF
 set_dont_use [get_lib_cells $hold_delay_cells]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -57,3 +57,6 @@ save_stage 6_route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 6_route
 report_clock_trees 6_route
+
+# The tiles' register clocks as the band inputs were delivered against
+report_block_clocks besra_tile $tile_clock_latency_ff FF

@@ -102,3 +102,6 @@ save_stage 7_eco
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 7_eco
 report_clock_trees 7_eco
+
+# The tiles' register clocks as the band inputs were delivered against
+report_block_clocks besra_tile $tile_clock_latency_ff FF

@@ -97,15 +97,16 @@ set hold_cost_ports 1
 # views do not carry that budget, and on one layout the top's repair, which
 # reads them, delivered vec_* at 22.0 ps against the 29 ps that it asks. So
 # after each hold repair the top holds each group to it at FF
-# (deliver_block_inputs), with a guard. The guard covers the routes that
-# follow and the clock: the flow takes a tile's registers as clocked at its
-# pin plus the tile's own mean, while the flat design, whose tile clock pins
-# carry their extracted capacitance and see the top's slew, clocked tile 5's
-# registers 5.6 ps later on one layout. There load_* met the flow's budget by
-# 0.4 ps and missed check-tile-inputs by 0.5 ps with a guard of 3 ps.
+# (deliver_block_inputs). A tile's registers are clocked at its pin plus the
+# tile's mean latency at the slew that the pin sees, from the tile's view
+# (besra_tile_clock_ff.tcl). Read without the slew, the figure came out 5.0
+# to 6.0 ps earlier than the flat design's on release 1.3's layout; with it,
+# 1.9 to 2.9 ps earlier on the flow's own extraction and within 0.3 ps on the
+# sign-off parasitics. The guard covers that extraction difference and the
+# routes that follow the repair.
 source $level_dir/../besra_tile/band_inputs.tcl
 source $tile_views/besra_tile_clock_ff.tcl
-set band_input_guard 8                 ;# ps
+set band_input_guard 5                 ;# ps
 set band_input_budgets [dict create]
 foreach pattern [dict keys $tile_input_earliest] {
     dict set band_input_budgets $pattern [expr {[tile_input_min $pattern] + $tile_input_margin + $band_input_guard}]
@@ -126,7 +127,7 @@ source $::env(FLOW_HOLD_REPAIR)
 # ROUTE AND FILL
 set route_time_limit 3000              ;# s
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${fill}_ASAP7_75t_$flavour
     }

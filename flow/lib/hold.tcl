@@ -235,11 +235,59 @@ proc mid_arrival {pin scene} {
     expr {($early + $late) / 2.0}
 }
 
-proc block_input_deficits {master budgets latency scene} {
-    set deficits {}
+# The rising slew at a pin in one scene, the larger of early and late.
+proc pin_slew {pin scene} {
+    with_output_to_variable text { report_slews -scene $scene $pin }
+    if {![regexp {\^ (\-?[0-9.]+):(\-?[0-9.]+)} $text -> early late]} {
+        error "hold: no rising slew at [get_full_name $pin] in $scene"
+    }
+    expr {max($early, $late)}
+}
+
+# The block's mean register clock after its clock pin, from its view's table
+# of {slew mean} pairs, straight between the nearest two.
+proc block_clock_latency {table slew} {
+    set table [lsort -real -index 0 $table]
+    set low [lindex $table 0]
+    set high [lindex $table 1]
+    foreach point [lrange $table 1 end] {
+        set high $point
+        if {[lindex $point 0] >= $slew} break
+        set low $point
+    }
+    lassign $low s0 m0
+    lassign $high s1 m1
+    expr {$m0 + ($m1 - $m0) * ($slew - $s0) / double($s1 - $s0)}
+}
+
+# Each block's clock at its pin, the slew there and its registers' mean.
+proc block_clocks {master latency scene} {
+    set clocks {}
     foreach cell [get_cells -filter "ref_name == $master" *] {
         set name [get_full_name $cell]
-        set clock [mid_arrival [get_pins $name/clk_core] $scene]
+        set pin [get_pins $name/clk_core]
+        set at_pin [mid_arrival $pin $scene]
+        set slew [pin_slew $pin $scene]
+        dict set clocks $name [list $at_pin $slew [block_clock_latency $latency $slew]]
+    }
+    return $clocks
+}
+
+proc report_block_clocks {master latency scene} {
+    dict for {name entry} [block_clocks $master $latency $scene] {
+        lassign $entry at_pin slew mean
+        puts [format "hold: %s clock at its pin %.1f ps, slew %.1f ps, registers %.1f ps later, at %.1f ps" \
+            $name $at_pin $slew $mean [expr {$at_pin + $mean}]]
+    }
+}
+
+proc block_input_deficits {master budgets latency scene} {
+    set deficits {}
+    set clocks [block_clocks $master $latency $scene]
+    foreach cell [get_cells -filter "ref_name == $master" *] {
+        set name [get_full_name $cell]
+        lassign [dict get $clocks $name] at_pin slew mean
+        set clock [expr {$at_pin + $mean}]
         dict for {pattern required} $budgets {
             foreach pin [get_pins -quiet $name/$pattern] {
                 set net [get_nets -of_objects $pin]
@@ -250,7 +298,7 @@ proc block_input_deficits {master budgets latency scene} {
                 if {$driver eq ""} continue
                 set arrival [early_arrival $driver $scene]
                 if {$arrival eq ""} continue
-                set deficit [expr {$clock + $latency + $required - $arrival}]
+                set deficit [expr {$clock + $required - $arrival}]
                 if {$deficit > 0} {
                     dict set deficits [get_full_name $pin] [list [get_full_name $net] $deficit]
                 }
