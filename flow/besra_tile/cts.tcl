@@ -40,7 +40,10 @@ buffer_long_scan_hops $scan_ins $scan_hop_length $scan_hop_buffer
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 15
+# With the spares in, the placement left a wall of accumulator paths at 36.6
+# ps after a repair to 15 ps; a repair to 45 ps brought them to 63.0 ps for
+# the same area and 1.9% SLVT against 1.5%.
+repair_timing -setup -setup_margin 45
 unset_dont_use [get_lib_cells $hold_ladder]
 repair_hold_by_cost $hold_ladder 12 15
 repair_timing -hold -hold_margin 12

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 5_route $sdc $macro_libs
 
 # FILL
-# Plain fillers of both flavours close every row. Decap cells are left out,
+# Plain fillers of every flavour close every row. Decap cells are left out,
 # because their M1 can come too close to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 connect_supplies
 save_stage 6_final
