@@ -304,6 +304,42 @@ The credit round trip of a row of eight cores is 19 cycles (5 for one core and
 2 for each further core), so 22 entries let a row run at one vector per cycle
 even with a sender that registers each credit before using it.
 
+Result flags and revision
+-------------------------
+
+Dynamic loss scaling in the training software must learn once a step whether
+any result drained since its last check was an infinity or a NaN. The
+core-domain register ``RESULT_FLAGS`` holds two sticky flags for this
+(added in release 1.4), and ``REVISION`` (added in release 1.4) reads the
+function's revision, 1. Their fields, their timing on the bus and the cases
+where a clear meets a set are in the interface description, Registers and
+Where requests meet.
+
+* ``besra_tc_regs`` decodes offset 0x014 as a core-domain register (SLVERR
+  with no effect while the core domain is closed, as for ``ROW_CONTROL``) and
+  passes a clear to the core as a toggle (``flags_toggle``) with the two bits
+  to clear (``flags_clear``). The toggle follows the core's copy while either
+  domain is in reset. Reads of 0x014 take the two flags straight from the
+  core domain, like ``STATUS``'s sources, as an ordinary 1 ns path between
+  the edge-aligned clocks. 0x018 reads the constant 1.
+* ``besra_tc_control`` holds ``result_inf`` and ``result_nan``. On every
+  ``clk_core`` edge a flag is cleared when a new toggle asks for it and set
+  when a beat with such a word is taken on that edge; the set is applied
+  after the clear, so it wins.
+
+Results beyond the FP32 range cannot occur (Accumulation), so an infinity in
+a result always comes from an infinite operand. A NaN can come from the
+operands or from the accumulation, when a reduction adds infinities of
+opposite signs from two slices.
+
+``REVISION`` names the function at the registers. A new layout of the same
+function keeps its value; a change of function raises it.
+
+The two registers were added after RTL freeze, in release 1.4, as a layout
+ECO (ECO 1) on release 1.3's routed top, and the change was kept as patches
+beside release 1.3's RTL. From release 1.5 the change is part of the RTL, and
+both levels are laid out again from it (RTL freeze).
+
 Tiles
 -----
 
@@ -683,6 +719,13 @@ The RTL is frozen at commit 895c719 with this outline. From here on every RTL
 change needs a reason from a report, a review or a failing test, and the
 landing checks include coverage.
 
+The one change since freeze is ``RESULT_FLAGS`` and ``REVISION`` (Result
+flags and revision), asked for by the training software. Release 1.4 made it
+as ECO 1 on the released layout; release 1.5 takes it into the RTL, with the
+bench runs ``flags`` and ``flags_reset``, the model's ``flags`` case and the
+six flops that it adds (three in ``clk_core``, three in ``clk_fabric``). The
+tile's RTL is unchanged.
+
 ================= =====================================
 Item              Value
 ================= =====================================
@@ -696,85 +739,11 @@ tile utilization  58.0% at the start (synthesized cells)
 ECO 1 (release 1.4)
 -------------------
 
-Dynamic loss scaling in the training software must learn once a step whether
-any result drained since its last check was an infinity or a NaN. Release 1.4
-adds the core-domain register ``RESULT_FLAGS`` and the read-only
-``REVISION`` for this, as a functional ECO on release 1.3's routed top. The
-register fields, their timing on the bus and the cases where a clear meets a
-set are in the interface description, Registers and Where requests meet.
-Results, throughput, latencies, the other registers, the ports, the pins and
-the tiles do not change.
-
-The RTL change is kept as a patch against release 1.3's RTL, which stays in
-place, so that release 1.3 can still be rebuilt:
-
-* ``besra_tc_regs`` decodes offset 0x014 as a core-domain register (SLVERR
-  with no effect while the core domain is closed, as for ``ROW_CONTROL``) and
-  passes a clear to the core as a toggle (``flags_toggle``) with the two bits
-  to clear (``flags_clear``). The toggle follows the core's copy while either
-  domain is in reset. Reads of 0x014 take the two flags straight from the
-  core domain, like ``STATUS``'s sources, as an ordinary 1 ns path between
-  the edge-aligned clocks. 0x018 reads the constant 1.
-* ``besra_tc_control`` holds ``result_inf`` and ``result_nan``. On every
-  ``clk_core`` edge a flag is cleared when a new toggle asks for it and set
-  when a beat with such a word is taken on that edge; the set is applied
-  after the clear, so it wins.
-
-The ECO adds six flops: three in ``clk_core`` (``result_inf``,
-``result_nan`` and ``flags_seen``) and three in ``clk_fabric``
-(``flags_toggle`` and ``flags_clear[1:0]``). The registers whose next state
-changes are ``u_regs.axi_rdata[0]``, ``u_regs.axi_rdata[1]`` and
-``u_regs.axi_bresp[1]``. Every other register keeps its function.
-
-Results beyond the FP32 range cannot occur (Accumulation), so an infinity in
-a result always comes from an infinite operand. A NaN can come from the
-operands or from the accumulation, when a reduction adds infinities of
-opposite signs from two slices.
-
-Layout of the ECO
-^^^^^^^^^^^^^^^^^
-
-The ECO is made on release 1.3's routed top, as make rebuilds it from release
-1.3's flow; the rebuilt top must equal release 1.3's in its final DEF, and
-the tile in its layout and views, byte for byte. The tiles, the floorplan, the
-pins, the placement of every released cell and the clock tree stay as
-released:
-
-* the patched copy is synthesized with the top's own script and settings;
-* the fan-in cones of the changed and added registers are cut from that
-  netlist, back to register outputs, block pins and ports, and brought in as
-  new cells, joined to the released registers by name; the gates of the
-  changed registers' old cones that drive nothing else are removed;
-* new cells are legalized in free sites near their nets with every released
-  cell locked;
-* each added flop takes the clock leaf of the nearest released flop on the
-  same clock, and the scan enable beside it, so no branch is added to the
-  tree;
-* the added ``clk_core`` flops join three of the shortest ``clk_core``
-  chains, one each, and the ``clk_fabric`` flops join chain 39, so the
-  ``clk_core`` chains still differ by one flop at most and no scan port
-  changes;
-* only the touched nets (those whose pins changed) are routed again, and only
-  they are repaired for slew, setup and hold, with every released cell and
-  untouched net held.
-
-The synthesized patch gives the figures that the ECO is held to before its
-first layout run (scripts/eco_cones.py):
-
-================================= =========================================
-Figure                            Derived from the patch
-================================= =========================================
-RTL lines                         70 added or changed, over three modules
-cone cells                        240 (88 of them inverters)
-cells added                       246, the cone cells and the six flops,
-                                  before repair
-nets rerouted                     at least 582: 246 new nets, 333 released
-                                  nets that the cones read, and the three
-                                  old D nets of the changed registers
-cells moved                       0
-================================= =========================================
-
-The cones read 248 bits of ``result_data`` (the exponent and fraction of each
-of the eight words), whose registers stand along the south edge beside their
-pins. The pins interleave the eight words over the whole edge, so each cone
-gathers bits from across the die's width.
+Release 1.4 added ``RESULT_FLAGS`` and ``REVISION`` to release 1.3's routed
+top as a functional ECO: the patched RTL was synthesized, the fan-in cones of
+the three changed and six added registers (240 cells and six flops) were cut
+from that netlist and placed in free sites with every released cell locked,
+the new flops took clock leaves and scan positions beside existing ones, and
+only the touched nets were routed and repaired again. The ECO 1 run record
+gives its figures. Release 1.5 lays both levels out again from the RTL, with
+spare cells for the next change of this kind (Spare cells).
