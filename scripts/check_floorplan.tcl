@@ -145,6 +145,7 @@ proc check_chains {pairs flops} {
         check {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 1} "chain lengths on $clock differ: $counts"
         puts "chains on $clock: $counts"
     }
+    return $seen
 }
 
 set plain [lmap inst $cells {
@@ -240,6 +241,12 @@ proc supply_layers {} {
 
 # LEVELS
 if {$level eq "besra_tile"} {
+    # Spare cells: clusters by region, the flops of a cluster with their
+    # clocks, and all spare cells
+    set spare_clusters {core 30}
+    set spare_flops {flop_core clk_core}
+    set spare_total 270
+
     # Outline and utilization
     set width [expr {$core_sites * 0.054 + 2 * $margin_side}]
     set height [expr {$core_rows * 0.27 + $margin_bottom + $margin_pins}]
@@ -263,13 +270,22 @@ if {$level eq "besra_tile"} {
     check {[supply_layers] eq {M1 M2 M5}} "supply wires on [supply_layers], not M1 M2 M5"
     check {[lindex [split $signal_layers -] 1] eq "M5"} "signal layers $signal_layers reach above M5"
 
+    # Spare cell region: the whole core
+    set spare_regions [dict create core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+
     # Chains
     set pairs {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
     }
-    check_chains $pairs $scan_flops
+    set chained [check_chains $pairs $scan_flops]
 } elseif {$level eq "besra_tc"} {
+    # Spare cells: clusters by region, the flops of a cluster with their
+    # clocks, and all spare cells
+    set spare_clusters {band 120 band_dense 13 north 24 south 24 south_dense 13}
+    set spare_flops {flop_core clk_core flop_fabric clk_fabric}
+    set spare_total 1940
+
     set die_width [microns [$die dx]]
     set die_height [microns [$die dy]]
     set aspect [expr {$die_width / $die_height}]
@@ -304,6 +320,12 @@ if {$level eq "besra_tile"} {
     }
     set band_height [microns [expr {$band_top - $band_bottom}]]
     check {$band_height >= 55 && $band_height <= 65} [format "band of %.2f um" $band_height]
+
+    # Spare cell regions: the band and the strips outside the tile rows
+    set tile_height [[[lindex [dict get $rows $north_y] 0 2] getBBox] getDY]
+    set spare_regions [dict create band [list [$core xMin] $band_bottom [$core xMax] $band_top] \
+        north [list [$core xMin] [expr {$north_y + $tile_height}] [$core xMax] [$core yMax]] \
+        south [list [$core xMin] [$core yMin] [$core xMax] $south_y]]
 
     # Banks: in the band, pins toward the middle, 10 um of rows on the pin side
     set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue; set inst }]
@@ -439,6 +461,7 @@ if {$level eq "besra_tile"} {
     check {[llength $missing] == 0} "[llength $missing] scan flops are on no chain, such as [lindex $missing 0]"
     set repeated [dict keys [dict filter $seen script {name count} { expr {$count > 1} }]]
     check {[llength $repeated] == 0} "[llength $repeated] scan flops are on two chains"
+    set chained $seen
     check {[dict exists $lengths clk_core] && [llength [dict get $lengths clk_core]] == 4 * [llength $tiles] + $fabric_chain - $first_top_chain} \
         "not every tile chain and top chain of clk_core was traced"
     dict for {clock counts} $lengths {
@@ -447,6 +470,355 @@ if {$level eq "besra_tile"} {
     }
 } else {
     check 0 "no checks for level $level"
+}
+
+# SPARE CELLS
+# The cells of every cluster, as the specification names them, and the
+# largest distance from a logic cell to the nearest spare of each kind.
+set spare_gates {inv INVx2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+                 aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xnor2 XNOR2xp5_ASAP7_75t_R}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_distance 14.0                ;# um
+
+# The port that a net comes from through buffers alone, or "".
+proc buffered_port {net} {
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [$port getName]
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc signal_terms {inst direction} {
+    lmap term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne $direction} continue
+        set term
+    }
+}
+
+proc such_as {names} {
+    expr {[llength $names] ? ", such as [lindex $names 0]" : ""}
+}
+
+# The text files of the stage, parsed into lists of fields; a file that is
+# missing or a line that does not match fails.
+proc read_fields {file pattern item} {
+    if {![file readable $file]} {
+        check 0 "$item: no report $file"
+        return {}
+    }
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set entries {}
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        set fields [regexp -inline -- $pattern $line]
+        if {![llength $fields]} {
+            check 0 "$item: line $number of $file is not parsed: $line"
+            continue
+        }
+        lappend entries [lrange $fields 1 end]
+    }
+    check {[llength $entries] > 0} "$item: $file lists no spares"
+    return $entries
+}
+
+# The largest distance from a cell to its nearest point, Manhattan, and that
+# cell, over buckets of the limit's size. A point within the limit lies in the
+# cell's bucket or one next to it; all points are searched only when none
+# there is.
+proc largest_distance {cells points size} {
+    set buckets [dict create]
+    foreach {x y} $points {
+        for {set i -1} {$i <= 1} {incr i} {
+            for {set j -1} {$j <= 1} {incr j} {
+                dict lappend buckets "[expr {$x / $size + $i}] [expr {$y / $size + $j}]" $x $y
+            }
+        }
+    }
+    set worst 0
+    set worst_cell ""
+    foreach {x y name} $cells {
+        set key "[expr {$x / $size}] [expr {$y / $size}]"
+        set near [expr {[dict exists $buckets $key] ? [dict get $buckets $key] : {}}]
+        set best Inf
+        foreach {px py} $near {
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best} {
+                set best $distance
+            }
+        }
+        if {$best > $size} {
+            foreach {px py} $points {
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                }
+            }
+        }
+        if {$best > $worst} {
+            set worst $best
+            set worst_cell $name
+        }
+    }
+    return [list $worst $worst_cell]
+}
+
+if {[info exists spare_clusters]} {
+    set spare_kinds $spare_gates
+    foreach {kind clock} $spare_flops {
+        dict set spare_kinds $kind $spare_flop
+    }
+    dict set spare_kinds tie $spare_tie
+    set report_dir [file join [file dirname $::env(CHECK_DEF)] reports]
+    set stage [file rootname [file tail $::env(CHECK_DEF)]]
+
+    # Names, cells and regions
+    set spares [dict create]
+    set clusters [dict create]
+    set misnamed {}
+    set wrong_cell {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        dict set spares $name $inst
+        if {![regexp {^(spare_[0-9]+)_([a-z0-9_]+)$} $name -> cluster kind] || ![dict exists $spare_kinds $kind]} {
+            lappend misnamed $name
+            continue
+        }
+        if {[[$inst getMaster] getName] ne [dict get $spare_kinds $kind]} {
+            lappend wrong_cell "$name ([[$inst getMaster] getName])"
+        }
+        dict set clusters $cluster $kind $inst
+    }
+    check {[llength $misnamed] == 0} "spare count: [llength $misnamed] spares have no kind of the specification[such_as $misnamed]"
+    check {[llength $wrong_cell] == 0} "spare count: [llength $wrong_cell] spares are not their kind's cell[such_as $wrong_cell]"
+
+    set placement [read_fields $report_dir/spares.txt {^(spare_[0-9]+) (\S+) (\S+) (\S+) \S+ \S+ (\S+)$} "spare count"]
+    set cluster_region [dict create]
+    foreach entry $placement {
+        dict set cluster_region [lindex $entry 0] [lindex $entry 4]
+    }
+    set counts [dict create]
+    set outside {}
+    dict for {cluster members} $clusters {
+        if {![dict exists $cluster_region $cluster]} {
+            check 0 "spare count: $cluster is not in $report_dir/spares.txt"
+            continue
+        }
+        set region [dict get $cluster_region $cluster]
+        dict incr counts "$region clusters"
+        dict for {kind inst} $members {
+            dict incr counts "$region $kind"
+        }
+        set base [regsub {_dense$} $region ""]
+        if {![dict exists $spare_regions $base]} {
+            check 0 "spare count: $cluster lies in $region, which the level does not have"
+            continue
+        }
+        lassign [dict get $spare_regions $base] x0 y0 x1 y1
+        dict for {kind inst} $members {
+            set box [$inst getBBox]
+            if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+                lappend outside "[$inst getName] ($region)"
+            }
+        }
+    }
+    check {[llength $outside] == 0} "spare count: [llength $outside] spares lie outside their region[such_as $outside]"
+    foreach {region clusters_in_region} $spare_clusters {
+        set found [expr {[dict exists $counts "$region clusters"] ? [dict get $counts "$region clusters"] : 0}]
+        check {$found == $clusters_in_region} "spare count: $region holds $found clusters, not $clusters_in_region"
+        foreach kind [dict keys $spare_kinds] {
+            set found [expr {[dict exists $counts "$region $kind"] ? [dict get $counts "$region $kind"] : 0}]
+            check {$found == $clusters_in_region} "spare count: $region holds $found $kind, not $clusters_in_region"
+        }
+    }
+    foreach key [dict keys $counts "* clusters"] {
+        set region [lindex $key 0]
+        check {[dict exists $spare_clusters $region]} "spare count: [dict get $counts $key] clusters in $region, which the specification does not list"
+    }
+    check {[dict size $spares] == $spare_total} "spare count: [dict size $spares] spare cells, not $spare_total"
+    set regions [lsort -unique [concat [dict keys $spare_clusters] [lmap key [dict keys $counts "* clusters"] { lindex $key 0 }]]]
+    puts "spare count: [dict size $clusters] clusters ([join [lmap region $regions {
+        expr {[dict exists $counts "$region clusters"] ? "$region [dict get $counts "$region clusters"]" : "$region 0"}
+    }] {, }]), [dict size $spares] cells, the specification's $spare_total"
+
+    # Ties: each input on its own cluster's tie net, driven by its tie alone
+    set tied 0
+    set off_tie {}
+    set foreign {}
+    set bad_driver {}
+    dict for {cluster members} $clusters {
+        set net [$block findNet ${cluster}_lo]
+        if {$net eq "NULL"} {
+            lappend bad_driver "$cluster has no net ${cluster}_lo"
+            continue
+        }
+        set expected {}
+        dict for {kind inst} $members {
+            if {$kind eq "tie"} continue
+            if {[dict exists $spare_flops $kind]} {
+                lappend expected [$inst findITerm D]
+            } else {
+                lappend expected {*}[signal_terms $inst INPUT]
+            }
+        }
+        foreach term $expected {
+            if {[$term getNet] eq $net} {
+                incr tied
+            } else {
+                set other [$term getNet]
+                lappend off_tie "[[$term getInst] getName] [[$term getMTerm] getName] on [expr {$other eq "NULL" ? "no net" : [$other getName]}]"
+            }
+        }
+        set drivers {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend drivers [[$term getInst] getName]
+            } elseif {$term ni $expected} {
+                lappend foreign "[[$term getInst] getName] [[$term getMTerm] getName] on ${cluster}_lo"
+            }
+        }
+        foreach port [$net getBTerms] {
+            lappend foreign "port [$port getName] on ${cluster}_lo"
+        }
+        if {$drivers ne [list ${cluster}_tie]} {
+            lappend bad_driver "${cluster}_lo is driven by [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]"
+        }
+    }
+    check {[llength $off_tie] == 0} "spare tie: [llength $off_tie] spare inputs are off their own cluster's tie[such_as $off_tie]"
+    check {[llength $foreign] == 0} "spare tie: [llength $foreign] other pins are on spare tie nets[such_as $foreign]"
+    check {[llength $bad_driver] == 0} "spare tie: [llength $bad_driver] tie nets are not driven by their own tie alone[such_as $bad_driver]"
+    puts "spare tie: $tied inputs on the ties of [dict size $clusters] clusters, [llength $off_tie] off them,\
+        [llength $foreign] other pins on them"
+
+    # Open gate outputs
+    set outputs 0
+    set driving {}
+    dict for {cluster members} $clusters {
+        dict for {kind inst} $members {
+            if {$kind eq "tie" || [dict exists $spare_flops $kind]} continue
+            foreach term [signal_terms $inst OUTPUT] {
+                incr outputs
+                if {[$term getNet] ne "NULL"} {
+                    lappend driving "[$inst getName] [[$term getMTerm] getName] drives [[$term getNet] getName]"
+                }
+            }
+        }
+    }
+    check {[llength $driving] == 0} "spare output: [llength $driving] spare gate outputs are connected[such_as $driving]"
+    puts "spare output: [expr {$outputs - [llength $driving]}] of $outputs gate outputs open"
+
+    # dont_touch, from the stage's own list of the spares
+    set report $report_dir/$stage.spares.txt
+    set listed [dict create]
+    set unmatched {}
+    set untouched {}
+    foreach entry [read_fields $report {^(spare_\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+) ([01])$} "spare dont_touch"] {
+        lassign $entry name master x y flag
+        dict set listed $name $flag
+        if {![dict exists $spares $name]} {
+            lappend unmatched "$name is not in the DEF"
+            continue
+        }
+        set inst [dict get $spares $name]
+        lassign [$inst getLocation] ix iy
+        if {$master ne [[$inst getMaster] getName] || abs([microns $ix] - $x) > 0.0005 || abs([microns $iy] - $y) > 0.0005} {
+            lappend unmatched "$name differs from the DEF"
+        }
+        set kind [regsub {^spare_[0-9]+_} $name ""]
+        if {![dict exists $spare_flops $kind] && !$flag} {
+            lappend untouched $name
+        }
+    }
+    foreach name [dict keys $spares] {
+        if {![dict exists $listed $name]} {
+            lappend unmatched "$name is not in the report"
+        }
+    }
+    check {[llength $unmatched] == 0} "spare dont_touch: [llength $unmatched] spares of $report do not match the DEF[such_as $unmatched]"
+    check {[llength $untouched] == 0} "spare dont_touch: [llength $untouched] spare gates and ties are not dont_touch[such_as $untouched]"
+    set flagged [llength [dict keys [dict filter $listed value 1]]]
+    puts "spare dont_touch: $stage.spares.txt lists [dict size $listed] spares, $flagged with dont_touch,\
+        [llength $untouched] gates or ties without it"
+
+    # Distance from every logic cell to the nearest spare of each kind
+    set logic {}
+    foreach inst $cells {
+        if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        set box [$inst getBBox]
+        lappend logic [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]
+    }
+    set size [expr {round($spare_distance * [$block getDbUnitsPerMicron])}]
+    set largest {}
+    foreach kind [dict keys $spare_kinds] {
+        set points {}
+        dict for {cluster members} $clusters {
+            if {![dict exists $members $kind]} continue
+            set box [[dict get $members $kind] getBBox]
+            lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {![llength $points]} {
+            check 0 "spare distance: the level has no $kind"
+            lappend largest "$kind none"
+            continue
+        }
+        lassign [largest_distance $logic $points $size] distance name
+        set distance [microns $distance]
+        check {$distance <= $spare_distance} [format "spare distance: %s is %.2f um from %s, over %.1f um" $kind $distance \
+            $name $spare_distance]
+        lappend largest [format "%s %.1f" $kind $distance]
+    }
+    puts [format "spare distance: largest %s um from %d logic cells, limit %.1f um" [join $largest {, }] \
+        [expr {[llength $logic] / 3}] $spare_distance]
+
+    # Scan flops: on a traced chain, scan enable and clock from their ports
+    set flops 0
+    set unchained {}
+    set wrong_enable {}
+    set wrong_clock {}
+    dict for {cluster members} $clusters {
+        foreach {kind clock} $spare_flops {
+            if {![dict exists $members $kind]} continue
+            set inst [dict get $members $kind]
+            incr flops
+            if {![dict exists $chained [$inst getName]]} {
+                lappend unchained [$inst getName]
+            }
+            set enable [buffered_port [[$inst findITerm SE] getNet]]
+            if {$enable ne "scan_en"} {
+                lappend wrong_enable "[$inst getName] SE from [expr {$enable eq "" ? "no port" : $enable}]"
+            }
+            set clock_port [clock_source $inst]
+            if {$clock_port ne $clock} {
+                lappend wrong_clock "[$inst getName] CLK from [expr {$clock_port eq "" ? "no port" : $clock_port}], not $clock"
+            }
+        }
+    }
+    check {[llength $unchained] == 0} "spare chain: [llength $unchained] spare flops are on no scan chain[such_as $unchained]"
+    check {[llength $wrong_enable] == 0} "spare chain: [llength $wrong_enable] spare flops miss scan_en[such_as $wrong_enable]"
+    check {[llength $wrong_clock] == 0} "spare chain: [llength $wrong_clock] spare flops miss their clock[such_as $wrong_clock]"
+    puts "spare chain: [expr {$flops - [llength $unchained]}] of $flops spare flops on chains,\
+        [expr {$flops - [llength $wrong_enable]}] with SE from scan_en, [expr {$flops - [llength $wrong_clock]}] clocked from\
+        their own clock port"
 }
 
 puts [format "%s: die %.3f x %.3f um, placed utilization %.1f%%, %d scan flops" $level \
