@@ -181,18 +181,28 @@ equiv-besra_tile: eqcheck-besra_tile
 .PHONY: equiv-besra_tile
 
 # FLOORPLAN CHECK
-# $(call floorplan_check,LEVEL,STAGE,LEFS)
+# The check reads a level's DEF with the LEFs of its macros. The spare cell
+# faults of mk/checks.mk edit copies of the placed DEF with the same LEFs.
+FLOORPLAN_LEFS_besra_tile :=
+FLOORPLAN_LEFS_besra_tc := $(KIT_LEF)/fakeram_256x64.lef $(TILE_VIEWS)/besra_tile.lef
+# $(call floorplan_check_command,LEVEL,DEF)
+floorplan_check_command = FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_HOLD_REPAIR=$(HOLD_REPAIR) CHECK_LEVEL=$(1) CHECK_DEF=$(2) \
+    CHECK_LEFS="$(FLOORPLAN_LEFS_$(1))" CHECK_SYNTH=$(BUILD)/$(1)/synth/results.txt openroad -exit scripts/check_floorplan.tcl
+# $(call spare_fault_command,LEVEL,FAULT,FOLDER)
+spare_fault_command = SPARE_FAULT=$(2) SPARE_FAULT_DEF=$(BUILD)/$(1)/3_place.def SPARE_FAULT_OUT=$(3) \
+    SPARE_FAULT_LEFS="$(FLOORPLAN_LEFS_$(1))" openroad -threads 1 -exit scripts/spare_faults.tcl
+
+# $(call floorplan_check,LEVEL,STAGE)
 define floorplan_check
 check-floorplan-$(1): $(BUILD)/$(1)/$(2).odb
-	FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_HOLD_REPAIR=$(HOLD_REPAIR) CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(2).def CHECK_LEFS="$(3)" CHECK_SYNTH=$(BUILD)/$(1)/synth/results.txt \
-	    openroad -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
-	    status=$$$$?; grep -E '^(FAIL|chains on|synthesized|check_floorplan|$(1):)' $(BUILD)/$(1)/logs/check_floorplan.log; \
+	$(call floorplan_check_command,$(1),$(BUILD)/$(1)/$(2).def) > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
+	    status=$$$$?; grep -E '^(FAIL|chains on|synthesized|spare|check_floorplan|$(1):)' $(BUILD)/$(1)/logs/check_floorplan.log; \
 	    grep -q '^check_floorplan: all' $(BUILD)/$(1)/logs/check_floorplan.log && exit $$$$status || exit 1
 .PHONY: check-floorplan-$(1)
 endef
 
-$(eval $(call floorplan_check,besra_tile,3_place,))
-$(eval $(call floorplan_check,besra_tc,3_place,$(KIT_LEF)/fakeram_256x64.lef $(TILE_VIEWS)/besra_tile.lef))
+$(eval $(call floorplan_check,besra_tile,3_place))
+$(eval $(call floorplan_check,besra_tc,3_place))
 
 # CONGESTION MAP OF THE TOP
 runs/besra_tc_4_groute_congestion.png: $(BUILD)/besra_tc/4_groute.odb flow/lib/congestion.tcl
