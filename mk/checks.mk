@@ -20,7 +20,7 @@ CHECK_BENCH ?= tb/besra_tc_tb.sv
 # The floorplan checks read each level's placed DEF of the same build; their
 # rules stand with the flow's.
 PROJECT_CHECKS := flat-timing tile-inputs tile-inputs-fault clock-insertion layout-targets idle-power ir-drop pin-pairs liberty-ports liberty-ports-fault scan-shift seam seam-fault \
-    floorplan-besra_tile floorplan-besra_tc
+    floorplan-besra_tile floorplan-besra_tc spares-fault-besra_tile spares-fault-besra_tc
 
 .PHONY: checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -144,6 +144,51 @@ check-seam-fault:
 	    if [ $$status -ne 0 ] && grep -q '^seam_drc: FAIL .* [1-9][0-9]* pin faults' $(CHECKS_BUILD)/seam_fault.log; then \
 	        echo "seam_fault: PASS the seam check fails with $(CHECK_SEAM_FAULT_PIN) moved by one track"; \
 	    else echo "seam_fault: FAIL the seam check did not fail on the moved pin"; exit 1; fi
+
+# SPARE CELL FAULTS
+# Each fault of scripts/spare_faults.tcl edits a copy of the level's placed
+# DEF, or of its spares report, and names the FAIL lines that the floorplan
+# check must then print. A fault passes only when the check on its copy ends
+# failed with every one of those lines, none of which the check prints on the
+# placed DEF itself.
+SPARE_FAULTS := gate_removed gate_renamed cell_swapped cell_moved output_loaded input_moved tie_doubled \
+    dont_touch_cleared report_missing report_unparsed cluster_removed flop_unchained enable_moved clock_moved
+
+# $(call spares_fault,LEVEL)
+define spares_fault
+check-spares-fault-$(1): $(BUILD)/$(1)/3_place.odb
+	@rm -rf $(CHECKS_BUILD)/spares_fault/$(1)
+	@mkdir -p $(CHECKS_BUILD)/spares_fault/$(1)/placed
+	@$(call floorplan_check_command,$(1),$(BUILD)/$(1)/3_place.def) > $(CHECKS_BUILD)/spares_fault/$(1)/placed/check_floorplan.log 2>&1; \
+	    echo "spares_fault $(1) placed: $$$$(grep '^check_floorplan:' $(CHECKS_BUILD)/spares_fault/$(1)/placed/check_floorplan.log)"
+	@failed=""; \
+	for fault in $(SPARE_FAULTS); do \
+	    folder=$(CHECKS_BUILD)/spares_fault/$(1)/$$$$fault; \
+	    if ! $(call spare_fault_command,$(1),$$$$fault,$$$$folder) > $(CHECKS_BUILD)/spares_fault/$(1)/$$$$fault.log 2>&1; then \
+	        echo "spares_fault $(1) $$$$fault: FAIL the fault was not made"; failed="$$$$failed $$$$fault"; continue; \
+	    fi; \
+	    $(call floorplan_check_command,$(1),$$$$folder/3_place.def) > $$$$folder/check_floorplan.log 2>&1; \
+	    status=$$$$?; missing=""; first=""; \
+	    while read -r pattern; do \
+	        line=$$$$(grep -E -m1 -- "$$$$pattern" $$$$folder/check_floorplan.log); \
+	        if [ -z "$$$$line" ] || grep -Eq -- "$$$$pattern" $(CHECKS_BUILD)/spares_fault/$(1)/placed/check_floorplan.log; then \
+	            missing="$$$$missing '$$$$pattern'"; \
+	        fi; \
+	        first=$$$${first:-$$$$line}; \
+	    done < $$$$folder/expected.txt; \
+	    if [ $$$$status -ne 0 ] && [ -s $$$$folder/expected.txt ] && [ -z "$$$$missing" ] && grep -Eq '^check_floorplan: [0-9]+ of [0-9]+ checks FAILED' $$$$folder/check_floorplan.log; then \
+	        echo "spares_fault $(1) $$$$fault: PASS $$$$first"; \
+	    else \
+	        echo "spares_fault $(1) $$$$fault: FAIL the check did not fail with$$$$missing"; failed="$$$$failed $$$$fault"; \
+	    fi; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "spares_fault_$(1): FAIL$$$$failed"; exit 1; fi; \
+	echo "spares_fault_$(1): PASS $(words $(SPARE_FAULTS)) faults"
+.PHONY: check-spares-fault-$(1)
+endef
+
+$(eval $(call spares_fault,besra_tile))
+$(eval $(call spares_fault,besra_tc))
 
 # HOLD BEHIND THE TILES
 # A measurement, not a check: hold at FF of the top's ends behind a tile,
