@@ -157,7 +157,7 @@ source $tile_views/besra_tile_scan.tcl
 # registers of the register file, the control, the scheduler or the result
 # drain gets a second cluster at their middle (the specification, Spare
 # cells).
-set spare_pitch 12.0                   ;# um
+set spare_reach 12.0                   ;# um, as in the tile
 set spare_flops {flop_core SDFHx1_ASAP7_75t_R clk_core flop_fabric SDFHx1_ASAP7_75t_R clk_fabric}
 set spare_dense {u_regs.* u_control.* u_sched.* u_drain.*}
-set spare_dense_count 40
+set spare_dense_count 60

@@ -18,7 +18,7 @@ detailed_placement
 set core [[ord::get_db_block] getCoreArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 place_spares [list core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $units} }]] \
-    $spare_pitch $spare_gates $spare_flops $spare_tie scan_en
+    $spare_reach $spare_gates $spare_flops $spare_tie scan_en
 
 # SCAN CHAINS
 # Stitched by location once the flops have places; both ends of each chain lie

@@ -61,5 +61,8 @@ set hold_trim 1
 # Clusters on a grid over the whole core (the specification, Spare cells),
 # each with one of every kind in RVT, the lowest-leakage flavour that the
 # derived distance allows, and one clk_core scan flop.
-set spare_pitch 12.0                   ;# um
+# The specification's largest distance to a spare of each kind is 14 um; a
+# cluster spreads up to 2 um around its middle, so the grid cells keep every
+# point within 12 um of their middle.
+set spare_reach 12.0                   ;# um
 set spare_flops {flop_core SDFHx1_ASAP7_75t_R clk_core}

@@ -5,7 +5,8 @@
 # stitched, so that the spare flops join the chains like any other flop.
 #
 # Clusters stand on a grid over each region of the level, one at the middle
-# of each grid cell that holds a row, and a second one in each grid cell
+# of each grid cell that holds a row, with as few cells as keep every point
+# of a cell within reach of its middle, and a second one in each grid cell
 # where the registers of the units named as dense are many. Each cell of a
 # cluster goes into the free sites nearest the cluster's middle, found by a
 # query of the rows and the cells already placed; spares are FIRM, so that
@@ -197,10 +198,30 @@ proc spares::place_cluster {name x y box gates flops tie_master scan_enable regi
     return [llength $cells]
 }
 
-# regions: {name {x0 y0 x1 y1} ...} in microns. gates: {kind master ...}.
-# flops: {kind master clock_port ...}. dense: register name patterns whose
-# grid cells get a second cluster where they hold at least dense_count.
-proc place_spares {regions pitch gates flops tie_master scan_enable {dense {}} {dense_count 0}} {
+# The grid of a region: the fewest cells, squarest first, whose middle lies
+# within reach of every point of the cell (half its width plus half its
+# height), as {columns lines}.
+proc spares::grid {width height reach} {
+    set best {}
+    for {set lines 1} {$lines <= 100} {incr lines} {
+        set room [expr {2.0 * $reach - double($height) / $lines}]
+        if {$room <= 0} continue
+        set columns [expr {max(1, int(ceil(double($width) / $room)))}]
+        set count [expr {$columns * $lines}]
+        set shape [expr {abs(double($width) / $columns - double($height) / $lines)}]
+        if {![llength $best] || $count < [lindex $best 0] || ($count == [lindex $best 0] && $shape < [lindex $best 1])} {
+            set best [list $count $shape $columns $lines]
+        }
+    }
+    lrange $best 2 3
+}
+
+# regions: {name {x0 y0 x1 y1} ...} in microns. reach: the distance in
+# microns that a cluster's middle must keep to every point of its grid cell.
+# gates: {kind master ...}. flops: {kind master clock_port ...}. dense:
+# register name patterns whose grid cells get a second cluster where they
+# hold at least dense_count.
+proc place_spares {regions reach gates flops tie_master scan_enable {dense {}} {dense_count 0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     spares::read_rows
@@ -228,8 +249,7 @@ proc place_spares {regions pitch gates flops tie_master scan_enable {dense {}} {
     set dense_clusters 0
     foreach {region box} $regions {
         lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
-        set columns [expr {max(1, int(ceil(double($x1 - $x0) / ($pitch * $units))))}]
-        set lines [expr {max(1, int(ceil(double($y1 - $y0) / ($pitch * $units))))}]
+        lassign [spares::grid [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {$reach * $units}]] columns lines
         set step_x [expr {double($x1 - $x0) / $columns}]
         set step_y [expr {double($y1 - $y0) / $lines}]
         for {set line 0} {$line < $lines} {incr line} {
