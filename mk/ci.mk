@@ -23,7 +23,7 @@ ci-layout:
 	$(MAKE) FLOW_THREADS=4 place-besra_tile
 	$(MAKE) ci-gate-tile
 	$(MAKE) FLOW_THREADS=4 equiv-besra_tile
-	$(MAKE) check-floorplan-besra_tile
+	$(MAKE) check-floorplan-besra_tile check-spares-fault-besra_tile
 	$(MAKE) FLOW_THREADS=4 views-besra_tile synth-besra_tc
 	$(MAKE) ci-early-tile ci-early-top
 
