@@ -149,28 +149,6 @@ foreach entry [lsort -integer -index 0 $roots] {
     set x [expr {$x + $gate_width + 0.216}]
 }
 
-# RESULT FLAGS
-# The two flags read the exponent and fraction of every word in the result
-# registers, which stand along the whole south edge; only their read path goes
-# north, to the AXI4-Lite read data. Left free, the placer set them at the top
-# of the band, 130 um from the result registers, and the paths into them
-# missed setup by 24 ps after routing. They stand in the middle of the south
-# strip, where the words' bits meet, and the read path takes the long wire.
-set flags [lmap name {u_control.result_inf$_DFF_P_ u_control.result_nan$_DFF_P_} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "no result flag register $name"
-    }
-    set inst
-}]
-set flag_y [expr {round(($core_inset_y + $margin_edge) / 2 / $row_height) * $row_height}]
-set x [expr {$die_width / 2 - 1.0}]
-foreach inst $flags {
-    $inst setLocation [expr {round(round($x / 0.054) * 0.054 * $units)}] [expr {round($flag_y * $units)}]
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + 2.0}]
-}
-
 # GLOBAL PLACEMENT
 # The placer's own repair passes are left out: on the top they strung the pass
 # bus through the far corners of the band, and repair follows placement here.
@@ -352,9 +330,6 @@ puts "stream pass: [llength $pass_drivers] drivers of $pass_driver and repeaters
 foreach entry $roots {
     [lindex $entry 1] setPlacementStatus PLACED
 }
-foreach inst $flags {
-    $inst setPlacementStatus PLACED
-}
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
@@ -374,9 +349,6 @@ detailed_placement
 # beside its tile.
 foreach entry $roots {
     [lindex $entry 1] setPlacementStatus FIRM
-}
-foreach inst $flags {
-    $inst setPlacementStatus FIRM
 }
 estimate_parasitics -placement
 repair_timing -setup
