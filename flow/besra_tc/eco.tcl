@@ -90,6 +90,15 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
     detailed_route -droute_time_limit $eco_route_time_limit
 }
 
+# PORT BUDGETS ON EXTRACTED WIRES
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read at the stage's start,
+# before any parasitics, they picked one that gave stream_in_data[173] +15.2
+# ps of hold at FF where sign-off read -4.8 ps; read again on the extracted
+# wires, the flow reads -4.2 ps, and the repair sees the miss.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $sdc
+
 repair_routed_timing -rounds $eco_rounds -skip_design -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -hold_args $hold_repair_args \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
