@@ -332,30 +332,32 @@ Port              Width  Use
 ================= ====== ============================================
 
 All scan ports are on the north edge. In the ``scan_shift`` mode both clocks
-run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. The 41,423
-scan flops form 40 chains, planned as the specification's Scan section gives
-them. Each tile chain holds the tile's 955 flops and then 96 of the top's
-``clk_core`` flops, chains 32 to 38 hold 1,051 or 1,052 of the top's
-``clk_core`` flops, and chain 39 holds the 430 ``clk_fabric`` flops. Every
-chain is clocked by one clock, and no chain needs a lock-up latch.
+run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. The 41,971
+scan flops, the spare flops among them, form 40 chains, planned as the
+specification's Scan section gives them. Each tile chain holds the tile's
+962 or 963 flops and then 98 to 100 of the top's ``clk_core`` flops, chains
+32 to 38 hold 1,061 or 1,062 of the top's ``clk_core`` flops, and chain 39
+holds the 584 ``clk_fabric`` flops. Every chain is clocked by one clock, and
+no chain needs a lock-up latch.
 
-================================= ============= =============
-Chains                            Release 1.2   Release 1.3
-================================= ============= =============
-tile chains (0 to 31)             955           1,051
-top's ``clk_core`` chains (32-38) 1,490 - 1,491 1,051 - 1,052
-``clk_fabric`` chain (39)         430           430
-shift cycles a pattern            1,491         1,052
-================================= ============= =============
+================================= ============= ============= =============
+Chains                            Release 1.3   Release 1.4   Release 1.5
+================================= ============= ============= =============
+tile chains (0 to 31)             1,051         1,051 - 1,052 1,061 - 1,062
+top's ``clk_core`` chains (32-38) 1,051 - 1,052 1,051 - 1,052 1,061 - 1,062
+``clk_fabric`` chain (39)         430           433           584
+shift cycles a pattern            1,052         1,052         1,062
+================================= ============= ============= =============
 
-Both columns are from ``make check-scan-shift`` on the final netlists of the
-whole runs (runs 18 and 19, and runs 21 and 22), which shifts every chain
-with 0 wrong bits (40 of 40 chains, 41,423 of 41,423 flops). Release 1.2 had
-the tile's chains alone on chains 0 to 31 and the rest of the top's
-``clk_core`` flops on chains 32 to 38. The chains are stitched again along
-the clock tree after it is built; each chain keeps its ends, its length and
-its ports. The kit's scan flops have only an inverted output, so each chain
-inverts at every flop, and the test patterns must allow for it.
+The columns are from ``make check-scan-shift`` on the final netlists of the
+whole runs of each release (runs 21 and 22, 23 and 24, 25 and 26), which
+shifts every chain with 0 wrong bits (40 of 40 chains, 41,971 of 41,971 flops in
+release 1.5). ECO 1 put its three ``clk_core`` flops on three of the
+shortest chains and its three ``clk_fabric`` flops on chain 39. The chains
+are stitched again along the clock tree after it is built; each chain keeps
+its ends, its length and its ports. The kit's scan flops have only an
+inverted output, so each chain inverts at every flop, and the test patterns
+must allow for it.
 
 The stream pins toggle during shift, so the cores of a row are tested together.
 Shifting leaves every counter in an arbitrary state, so both resets are applied
@@ -490,6 +492,36 @@ hold     111            119.2          143.9
 
 On runs 21 and 22 ``check-tile-inputs-fault`` passes as well, with
 ``rst_n``, ``vec_*`` and ``load_*`` short once 20 ps more is claimed.
+
+Spare cells
+-----------
+
+Both levels carry RVT spare cells for a later change in the metal layers
+alone (the specification, Spare cells). A cluster holds one each of
+``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1`` and
+``XNOR2xp5``, a ``clk_core`` scan flop ``SDFHx1`` (at the top also a
+``clk_fabric`` one) and a ``TIELOx1`` that ties them. Instances are named
+``spare_NNN_KIND`` (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``,
+``oai21``, ``xnor2``, ``flop_core``, ``flop_fabric``, ``tie``), and each
+cluster's tie net ``spare_NNN_lo``.
+
+============ ======== ====================================================
+Level        Clusters Where
+============ ======== ====================================================
+each tile    30       a 5 x 6 grid over the core
+top          151      102 over the band, 16 along each edge strip, and 17
+                      more beside the register file, the control, the
+                      scheduler and the result drain
+============ ======== ====================================================
+
+No logic cell stands more than 14 um from a spare of each kind (12.9 um in
+the tile and 12.8 um in the top at placement, ``check-floorplan-*``). Every
+gate input and flop D is tied to its cluster's tie cell, and every gate
+output is open; gates, ties and tie nets are ``dont_touch``. The spare flops
+hang on leaf buffers of their own clock's tree (9.7 um away on average in the
+top and 12.7 um in the tile, ``scripts/spare_leaves.py`` on the final
+layouts) and sit on the scan chains, so the chains count them (Scan). The
+spares add 477 um2 and about 0.23 uW of leakage at TT to a core.
 
 Hand-off folder
 ---------------

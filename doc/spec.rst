@@ -564,7 +564,8 @@ Threshold voltages
 
 LVT is the base flavour for flops, clock gates, clock buffers and logic. SLVT
 is used only where timing needs it, on at most 28% of the cells at each level,
-because the core's leakage is paid 1,024 times on the chip.
+because the core's leakage is paid 1,024 times on the chip. Spare cells are
+RVT, the lowest-leakage flavour, which no repair uses (Spare cells).
 
 Scan
 ----
@@ -573,29 +574,32 @@ Every flop is a scan flop, and the banks are not scanned. In the ``scan_shift``
 mode both clocks run at 5.0 ns from one source with ``test_mode`` and
 ``scan_en`` high, and every clock gate is open.
 
-The 41,423 scan flops form 40 chains. Each tile keeps its four chains and
-their pins. At the top, each tile chain is followed by a segment of the
-top's own ``clk_core`` flops, and the remaining ``clk_core`` flops form chains
-32 to 38. The 430 ``clk_fabric`` flops form chain 39 alone.
+The 41,971 scan flops form 40 chains, the spare flops of both levels
+included (Spare cells). Each tile keeps its four chains and their pins. At
+the top, each tile chain is followed by a segment of the top's own
+``clk_core`` flops, and the remaining ``clk_core`` flops form chains 32 to
+38. The 584 ``clk_fabric`` flops form chain 39 alone.
 
-========== ============================= ======================================
-Chains     Ports                         Flops
-========== ============================= ======================================
-0 to 31    ``scan_in[4t+3:4t]`` tile t    the tile's chain (955) and a segment
-                                         of the top's ``clk_core`` flops (96)
-32 to 38   ``scan_in[38:32]``             the top's ``clk_core`` flops, 1,051
-                                         or 1,052
-39         ``scan_in[39]``                the top's ``clk_fabric`` flops (430)
-========== ============================= ======================================
+========== ============================ =====================================
+Chains     Ports                        Flops
+========== ============================ =====================================
+0 to 31    ``scan_in[4t+3:4t]``, tile t the tile's chain (962 or 963) and a
+                                        segment of the top's ``clk_core``
+                                        flops (98 to 100)
+32 to 38   ``scan_in[38:32]``           the top's ``clk_core`` flops, 1,061
+                                        or 1,062
+39         ``scan_in[39]``              the top's ``clk_fabric`` flops (584)
+========== ============================ =====================================
 
 ``scan_out`` is numbered as ``scan_in``. The 39 ``clk_core`` chains differ in
-length by one flop at most, so a pattern takes 1,052 shift cycles, or 5.3 us.
+length by one flop at most, so a pattern takes 1,062 shift cycles, or 5.3 us.
 Every chain is clocked by one clock. We keep the ``clk_fabric`` flops apart
 because a chain that changed clock would need a lock-up latch between the two
 trees, and a crossing of clocks in the shift paths. Sharing them out would
-save only 16 shift cycles a pattern (1,036 against 1,052).
+save only 12 shift cycles a pattern (1,050 against 1,062).
 
-Chains are stitched by location after the first global placement. A tile
+Chains are stitched by location after the first global placement and the
+spare cells. A tile
 chain's segment is made of the ``clk_core`` flops nearest the tile's
 ``scan_out`` pin, which lies on the band's edge, so the segment stays in the
 half of the band beside its tile and adds no wire across the band. The
@@ -604,6 +608,101 @@ both ends near the north edge. After the clock tree is built, chains 32 to 38
 are stitched again along the tree, and each segment along the tree within its
 own flops. Every chain keeps its ends, its length and its ports. No chain
 ends on the first stage of a reset synchronizer.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change after tape-out can be made in
+the metal layers alone. They stand in clusters. Each cluster holds one gate
+of each kind below, a ``clk_core`` scan flop (the top adds a ``clk_fabric``
+one) and a tie-low cell, all in RVT.
+
+=========== ======================== ============================================
+Kind        Cell                     Pins tied low
+=========== ======================== ============================================
+inv         ``INVx2_ASAP7_75t_R``    A
+buf         ``BUFx2_ASAP7_75t_R``    A
+nand2       ``NAND2x1_ASAP7_75t_R``  A, B
+nor2        ``NOR2x1_ASAP7_75t_R``   A, B
+aoi21       ``AOI21x1_ASAP7_75t_R``  A1, A2, B
+oai21       ``OAI21x1_ASAP7_75t_R``  A1, A2, B
+xnor2       ``XNOR2xp5_ASAP7_75t_R`` A, B
+flop_core   ``SDFHx1_ASAP7_75t_R``   D (SE on ``scan_en``, CLK from ``clk_core``)
+flop_fabric ``SDFHx1_ASAP7_75t_R``   D (top only, CLK from ``clk_fabric``)
+tie         ``TIELOx1_ASAP7_75t_R``  none; drives the cluster's tie net
+=========== ======================== ============================================
+
+======== ======== ======================================== ======= ==========
+Level    Clusters Where                                    Cells   Area (um2)
+======== ======== ======================================== ======= ==========
+tile     30       core, 5 x 6 grid                         270     32.4
+top      151      band 102 and 8 dense, north strip 16,    1,510   218.0
+                  south strip 16 and 9 dense
+======== ======== ======================================== ======= ==========
+
+Placement
+^^^^^^^^^
+
+Spares are placed after global placement and a first legalization, before
+the scan chains are stitched. Each region gets the grid with the fewest cells
+whose middle lies within 12 um of every point of the cell, and every grid
+cell that holds a row gets a cluster at its middle. The tile's region is its
+core. The top's regions are the band and the north and south edge strips,
+which are the rows where its own logic stands; the channels and the strips
+beside the tile rows have no rows. A grid cell of the top that holds at least
+60 registers of the register file, the control, the scheduler or the result
+drain gets a second cluster at their middle. Each cell of a cluster goes to
+the free sites nearest the cluster's middle, found by a query of the rows and
+the placed cells, and is fixed there, so that later legalization moves other
+cells around it. A cluster spreads up to about 2 um around its middle.
+
+Ties, outputs and clocks
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every gate input and every flop D input of a cluster is tied to its own
+cluster's tie cell, and that tie net loads nothing else. Gate outputs are
+left open. Gates, ties and tie nets are ``dont_touch``, so no repair removes,
+resizes or buffers them. Spare flops are left free for the clock tree
+builder: each hangs on its clock's root net before the tree is built and is
+clocked from a leaf of that tree beside it. Their SE is ``scan_en``, and they
+join the scan chains like any other flop (Scan).
+
+Metal-only change
+^^^^^^^^^^^^^^^^^
+
+A change uses the spares nearest the logic that it touches. At each spare
+input that it needs, the short tie wire is cut and the new signal is routed
+to the pin; the spare's output is routed to its loads, and a replaced gate's
+output is cut from them. A spare flop's D is cut from the tie in the same way
+and its QN keeps its scan load. Base layers and every cell's place stay as
+they are, which the sign-off command's frozen check (``base_layers``) holds.
+
+Figures
+^^^^^^^
+
+The new wires of a metal-only change may add 40 ps to a path at SS, about
+half the setup margin of release 1.4's tile (+82.2 ps), which leaves the
+rest for the spare gate itself (about 20 ps) and for the path's own slack. A path goes out to the spare and back, so each wire takes 20 ps. The
+weakest spare output is the RVT flop's QN, about 7.8 kOhm at SS (from
+Liberty), and a signal wire is 32.3 Ohm/um and 0.173 fF/um. A wire of length
+``d`` into a 1 fF input then adds ``1.38 d + 0.0028 d^2`` ps, which reaches
+20 ps at 13.8 um. The largest distance from any logic cell to the nearest
+spare of each kind is therefore 14 um. With 2 um for the spread of a
+cluster, its grid cells keep every point within 12 um of their middle.
+
+LVT outputs (6.2 kOhm) would allow 17.5 um, but RVT already allows 14 um at
+1.2% of the tile's cell area and leaks a tenth as much (0.54 nW a cluster at
+TT against 5.25 nW, from Liberty's state average), so the spares are RVT.
+
+========================= ============ ============ ==============
+Figure                    Tile         Top          1,024 cores
+========================= ============ ============ ==============
+clusters                  30 (x 8)     151          400,384
+area, um2                 32.4 (x 8)   218.0        0.489 mm2
+share of the cell area    1.2%         2.8%       
+leakage at TT, nW         16.3 (x 8)   102.4        0.24 mW
+leakage at SS, nW         225 (x 8)    1,411        3.3 mW
+========================= ============ ============ ==============
 
 Sizes and margins
 -----------------
