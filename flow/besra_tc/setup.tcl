@@ -103,10 +103,13 @@ set hold_cost_ports 1
 # to 6.0 ps earlier than the flat design's on release 1.3's layout; with it,
 # 1.9 to 2.9 ps earlier on the flow's own extraction and within 0.3 ps on the
 # sign-off parasitics. The guard covers that extraction difference and the
-# routes that follow the repair.
+# routes that follow the last delivery, on the global routes: on the first
+# layout with spares, a guard of 5 ps left vec_data[94] of u_tile_0 at 28.4
+# ps in the flat design against the 29 that check-tile-inputs asks, its
+# clock 2.6 ps later and its input 3.0 ps earlier than the flow had them.
 source $level_dir/../besra_tile/band_inputs.tcl
 source $tile_views/besra_tile_clock_ff.tcl
-set band_input_guard 5                 ;# ps
+set band_input_guard 8                 ;# ps
 set band_input_budgets [dict create]
 foreach pattern [dict keys $tile_input_earliest] {
     dict set band_input_budgets $pattern [expr {[tile_input_min $pattern] + $tile_input_margin + $band_input_guard}]
