@@ -15,7 +15,7 @@ SIM_MODELS := $(shell cat tb/models.f)
 # RUNS
 # One run a test. BENCH_ARGS_<test> adds plusargs to its runs, and POPPY_ARGS_<test> options of Poppy. The random
 # start of reset_both stands in for the gate-level runs of the sign-off command, which start from random.
-BENCH_TESTS ?= workload formats vsweep backpressure holdsweep reset_core reset_fabric reset_both axi
+BENCH_TESTS ?= workload formats vsweep backpressure holdsweep reset_core reset_fabric reset_both axi flags flags_reset
 BENCH_ARGS_reset_both := +verilator+rand+reset+2
 POPPY_ARGS_reset_both := --two-state=random:$(SIM_SEED) --two-state-module besra_tc
 ROW_TESTS ?= row row_skew row_fabric_reset
