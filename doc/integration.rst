@@ -9,17 +9,17 @@ result port and AXI4-Lite slave on the north and south edges. The ports and
 registers are given in the Besra-TC interface, and the behaviour in the
 Besra-TC specification.
 
-Release 1.4 (commit 2a8fe6d) adds ``RESULT_FLAGS`` and ``REVISION`` as
-ECO 1 on release 1.3's top. These notes give release 1.4's hand-off files
-(Hand-off folder, Release 1.4), and the README its timing, clocks and power;
-the other figures were not measured again on the ECO'd top unless they name
-release 1.4. Unless a figure names another run, they come from
-release 1.3 (runs 21 and 22 of the run table), the final layouts of the whole
-sign-off runs of the tile and the top from one ``make signoff`` of a clean
-checkout of commit fcced76. The project's own checks ran on the outputs of
-those two runs within the same ``make signoff``
-(``runs/integration_figures.txt`` holds their lines), and pin figures come
-from the top's LEF view and final DEF. Release 1.2's figures are in the
+Release 1.5 (commit 9af9228) is a new base layout of both levels: the
+function of release 1.4 (``RESULT_FLAGS`` and ``REVISION``, made there as
+ECO 1) is in the RTL, and both levels carry spare cells (Spare cells). Pins,
+pin order, outline and layers are release 1.4's. These notes give release
+1.5's spare cells, scan chains and hand-off files (Hand-off folder, Release
+1.5), and the README its timing, clocks and power, all from the release run
+of commit 9af9228 (runs 25 and 26 of the run table) and the project's checks
+in that run. The other figures were not measured again on release 1.5 unless
+they name it; they come from release 1.3 (runs 21 and 22, commit fcced76,
+``runs/integration_figures.txt``), and pin figures from the top's LEF view
+and final DEF, which release 1.5 keeps. Release 1.2's figures are in the
 README and ``runs/release_1_2.rst``.
 
 Rows of cores
@@ -563,6 +563,40 @@ File                            What it is for                                 M
 ``besra_tile/besra_tile_*.lib`` the tile's port timing at SS, TT and FF        the tile's views stage; held to the routed
                                                                                tile by ``make check-liberty-ports``
 =============================== ============================================== ===========================================
+
+Release 1.5
+^^^^^^^^^^^
+
+The release run of release 1.5 (commit 9af9228) built the folder from runs
+25 and 26. Both levels were laid out again, so every file changed. The two
+LEFs keep every pin, size and layer; each differs from release 1.4's only by
+two blockages over the whole outline on the RVT implant layers (RVTN and
+RVTP), which the RVT spare cells bring. The hand-off SDCs give the project's
+port slacks within 0.000 ps on all 4,924 of them, and the tile cell in the
+macro's GDS holds 9,452,873 shapes::
+
+    handoff_sdc: PASS largest difference 0.000 ps over 4924 port slacks of 2 modes at SS (at most 0.01 ps), 0 faults, 102 s
+
+==================================== ======= ==================== ====================
+File                                 Status  Release 1.5 sha256   Release 1.4 sha256
+==================================== ======= ==================== ====================
+``besra_tc/besra_tc.gds``            changed df73658986b35885...  ed0bc3f7d7b97514...
+``besra_tc/besra_tc.lef``            changed 434fe4a91f724cdf...  4b74899070ba6d21...
+``besra_tc/besra_tc.v``              changed 6d2387b087694c13...  435bb5c5814f63eb...
+``besra_tc/besra_tc_FF.spef``        changed 856ad4752b9be685...  4b3b2fc317f0dba1...
+``besra_tc/besra_tc_SS.spef``        changed 856ad4752b9be685...  4b3b2fc317f0dba1...
+``besra_tc/besra_tc_TT.spef``        changed 856ad4752b9be685...  4b3b2fc317f0dba1...
+``besra_tc/besra_tc_ff.lib``         changed dcf28ad2ca00767f...  78b463180592d210...
+``besra_tc/besra_tc_func.sdc``       changed e15829cf6586c965...  1f5e017ddbfb090f...
+``besra_tc/besra_tc_scan_shift.sdc`` changed 18957f31f04e0d7c...  3f21118414917465...
+``besra_tc/besra_tc_ss.lib``         changed 90d0fa1d910d7605...  643ffd80d8a25cbf...
+``besra_tc/besra_tc_tt.lib``         changed 8b73c06f7ae36193...  ea0c0dfbfa00b56f...
+``besra_tile/besra_tile.gds``        changed f007fa90b2009e9b...  313acac558bb8983...
+``besra_tile/besra_tile.lef``        changed e7c2327a97604a98...  77724edb771ce932...
+``besra_tile/besra_tile_ff.lib``     changed 64ca5478141a2e56...  73f4477e952610f7...
+``besra_tile/besra_tile_ss.lib``     changed f4874afbf4ad263c...  c81a1e4347d7f9e0...
+``besra_tile/besra_tile_tt.lib``     changed 41465d14ac8bcd9a...  639a7ce7d4a70648...
+==================================== ======= ==================== ====================
 
 Release 1.4
 ^^^^^^^^^^^

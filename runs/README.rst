@@ -33,6 +33,8 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 22    besra_tc   sign-off, final  +74.0   0        +2.5    0        0     41,810   7,573.2   besra_tc_signoff.txt
 23    besra_tile sign-off, final  +82.2   0        +9.7    0        0     16,182   2,755.8   release_1_4_run.txt
 24    besra_tc   ECO 1, final     +26.2   0        +2.6    0        0     42,721   7,646.2   eco_1.rst
+25    besra_tile sign-off, final  +71.0   0        +9.2    0        0     16,691   2,809.1   besra_tile_signoff.txt
+26    besra_tc   sign-off, final  +57.3   0        +1.6    0        0     44,552   7,674.2   besra_tc_signoff.txt
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -72,3 +74,10 @@ commit 2a8fe6d with an empty build folder (``release_1_4_run.txt``). Row 23
 is the tile's whole run on the rebuilt tile, byte for byte the layout of row
 21; row 24 is the whole run of ECO 1 on release 1.3's rebuilt top
 (``besra_tc_eco1``), the configuration's first recorded run.
+
+Rows 25 and 26 are release 1.5, the new base with ECO 1's function in the
+RTL and spare cells at both levels: one ``make signoff`` from a clean
+checkout of commit 9af9228 with an empty build folder
+(``release_1_5_run.txt``, ``release_1_5.rst``). The console excerpts of rows
+21 and 22 were replaced by those of rows 25 and 26; commit fcced76 holds
+them.

@@ -1,18 +1,18 @@
 name,figure,value
 besra_tc,bench_vectors_per_cycle,1
-besra_tc,cell_area_um2,7573.22
+besra_tc,cell_area_um2,7674.18
 besra_tc,core_area_um2,60057.3
 besra_tc,die_area_um2,60547.1
 besra_tc,excepted_endpoints,8
 besra_tc,exceptions,6
-besra_tc,hold_slack_ns,0.002491
+besra_tc,hold_slack_ns,0.001557
 besra_tc,max_delays_ns,1
 besra_tc,period_ns,1
-besra_tc,power_mw,82.4197
-besra_tc,setup_slack_ns,0.074025
-besra_tc,synth_cells,26133
-besra_tc,timed_endpoints,52512
-besra_tc,wire_length_um,997026
+besra_tc,power_mw,82.5761
+besra_tc,setup_slack_ns,0.057323
+besra_tc,synth_cells,26258
+besra_tc,timed_endpoints,53140
+besra_tc,wire_length_um,949370
 besra_tc_eco1,bench_vectors_per_cycle,1
 besra_tc_eco1,cell_area_um2,7646.2
 besra_tc_eco1,core_area_um2,60057.3
@@ -28,15 +28,15 @@ besra_tc_eco1,synth_cells,26209
 besra_tc_eco1,timed_endpoints,52536
 besra_tc_eco1,wire_length_um,1.03313e+06
 besra_tile,bench_vectors_per_cycle,1
-besra_tile,cell_area_um2,2755.81
+besra_tile,cell_area_um2,2809.08
 besra_tile,core_area_um2,4112
 besra_tile,die_area_um2,4269.64
 besra_tile,excepted_endpoints,0
 besra_tile,exceptions,4
-besra_tile,hold_slack_ns,0.009685
+besra_tile,hold_slack_ns,0.009228
 besra_tile,period_ns,1
-besra_tile,power_mw,3.41414
-besra_tile,setup_slack_ns,0.08223
+besra_tile,power_mw,3.46362
+besra_tile,setup_slack_ns,0.07095
 besra_tile,synth_cells,15151
-besra_tile,timed_endpoints,15840
-besra_tile,wire_length_um,83556.2
+besra_tile,timed_endpoints,15900
+besra_tile,wire_length_um,85234
