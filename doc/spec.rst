@@ -699,7 +699,7 @@ Figure                    Tile         Top          1,024 cores
 ========================= ============ ============ ==============
 clusters                  30 (x 8)     151          400,384
 area, um2                 32.4 (x 8)   218.0        0.489 mm2
-share of the cell area    1.2%         2.8%       
+share of the cell area    1.2%         2.8%
 leakage at TT, nW         16.3 (x 8)   102.4        0.24 mW
 leakage at SS, nW         225 (x 8)    1,411        3.3 mW
 ========================= ============ ============ ==============
