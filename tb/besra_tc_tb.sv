@@ -2101,6 +2101,39 @@ module besra_tc_tb;
     run_job(k, 1, 4000);
   endtask
 
+  // STATUS read back to back from the first cycles of a core reset that follows one START and one fill beat, the
+  // job ended and the beat written. Nothing is running or pending, so busy and fill_busy read 0.
+  task automatic status_at_core_reset(input int k, input int offset, input bit late);
+    logic [31:0] status;
+    int count;
+    int taken;
+    bit lost;
+    count = core_reset_count;
+    core_reset_pulse(MIN_RESET_CYCLES, late);
+    wait_core_release(count);
+    wait_open();
+    set_last_core(1'b1);
+    queue_row(k, 1'b0);
+    wait_fill_idle(2000);
+    run_job(k, 1, 4000);
+    count = core_reset_count;
+    @(posedge clk_fabric);
+    wait_core_edges(offset);
+    fork
+      core_reset_pulse(MIN_RESET_CYCLES, late);
+    join_none
+    repeat (16) begin
+      axi_read(ADDR_STATUS, status, taken, lost);
+      if (!lost && (status[STATUS_BUSY] !== 1'b0 || status[STATUS_FILL_BUSY] !== 1'b0))
+        error($sformatf("STATUS read on cycle %0d in a core reset is %h with no job running and no fill beat pending",
+                        taken, status));
+    end
+    wait_core_release(count);
+    wait_open();
+    check_status_idle("after a core reset that follows one START and one fill beat", 1'b0);
+    set_last_core(1'b1);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] status;
     int count;
@@ -2138,6 +2171,8 @@ module besra_tc_tb;
       core_reset_across_fill(0, offset);
     for (int offset = 0; offset < 12; offset++)
       core_reset_across_start(1, offset);
+    for (int offset = 0; offset < 8; offset++)
+      status_at_core_reset(1, offset, offset[0]);
     check_credits_home("after the core reset runs");
   endtask
 
