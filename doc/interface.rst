@@ -92,19 +92,33 @@ Port                Dir Width Meaning
 ``scan_out``        out 4     chain outputs
 =================== === ===== ===============================================================
 
+``vec_acc``, ``vec_first``, ``vec_last``, ``vec_swap`` and ``vec_format`` are
+taken with each vector and may change from one vector to the next, within the
+accumulator spacing and the load rules of the specification. A load beat
+writes only word ``load_word`` of the shadow register.
+
 Registers
 ---------
 
 Registers are 32 bits wide at byte addresses on ``axi_``. Fields written with
-their byte strobe low keep their value. Reads always answer OKAY. Unmapped
-addresses read 0 and ignore writes, with OKAY. ``START`` reads 0. Writes to
+their byte strobe low keep their value, and bits outside the fields read 0 and
+ignore writes. Reads always answer OKAY. Unmapped addresses read 0 and ignore
+writes, with OKAY. ``START`` reads 0. Writes to
 ``ID`` and ``STATUS`` have no effect and answer OKAY, except that a write to
 ``STATUS`` answers SLVERR during a core reset, as for every core-domain
 register.
 
 Fabric-domain registers are reset by ``rst_fabric_n``. Core-domain registers
 are reset by the core reset, and a write to one answers SLVERR, with no
-effect, while the core domain is in reset.
+effect, while the core domain is in reset. Each reset leaves its registers at
+0: ``JOB_SHAPE`` and ``SLICE0`` to ``SLICE15`` (fabric), ``ROW_CONTROL`` and
+``RESULT_FLAGS`` (core).
+
+A read whose address is taken after a write's response has been taken shows
+that write's effect, in every register: the value written, a START's new job
+in ``STATUS`` (``busy`` = 1, or ``done`` = 1 if it has ended, never the
+``done`` of the job before), or the cleared ``RESULT_FLAGS`` bits, unless a
+later beat set them again.
 
 ====== ================ ====== ====== ============================================================
 Offset Name             Access Domain Fields
@@ -128,13 +142,11 @@ banks. ``done`` is set when a job ends and cleared by the next START.
 ``stream_overflow`` is sticky until the next core reset. Every field reads 0
 when the core domain leaves reset.
 
-Because the copy lags the core state, a read shows a START or a fill beat only
-after a short delay. A read whose address is taken after the OKAY response to
-a START write has been taken shows the new job (``busy`` = 1, or ``done`` = 1 if
-it has ended), never the ``done`` of the job before. A read whose address is
-taken two or more ``clk_fabric`` cycles after a fill beat is taken shows
-``fill_busy`` = 1 until that beat is written. An earlier read may show the
-state before.
+A change of the core state on a ``clk_core`` edge shows in reads whose address
+is taken on the second ``clk_fabric`` edge after it or later; an earlier read
+may show the state before. A read whose address is taken two or more
+``clk_fabric`` cycles after a fill beat is taken shows ``fill_busy`` = 1 until
+that beat is written.
 
 ``RESULT_FLAGS`` (added in release 1.4) tells software whether any result
 beat taken since its last clear held a non-finite word. ``result_inf`` is set
@@ -148,8 +160,7 @@ domain, so a read whose address is taken on a ``clk_fabric`` edge later than
 the ``clk_core`` edge that took a beat shows that beat's flags, at most one
 ``clk_fabric`` cycle after the beat. The clear takes effect on the
 ``clk_core`` edge one cycle after the ``clk_fabric`` edge that takes the
-write, so a read whose address is taken after the write's OKAY response has
-been taken shows the cleared bits, unless a later beat set them again.
+write.
 
 ``REVISION`` (added in release 1.4) reads 1 and ignores writes, with OKAY.
 Release 1.3 leaves the address unmapped, so it reads 0 there.
@@ -168,10 +179,19 @@ AXI write to ``JOB_SHAPE`` or a slice while a job   OKAY; the running job keeps 
 runs
 START while a job runs                              SLVERR; the running job continues unchanged.
 START with V, S or R out of range                   SLVERR; nothing starts.
+START with ``axi_wstrb[0]`` low or bit 0 clear      OKAY and no effect; SLVERR during core reset.
+START taken on the ``clk_core`` edge that takes     SLVERR; a START on any later edge starts the next job.
+the job's last result beat
 START or ``ROW_CONTROL`` write during core reset    SLVERR, no effect, from the first fabric edge after the core
                                                     reset is synchronized until the core domain is out of reset.
-Fill beat during core reset                         Not accepted: ``fill_ready`` is low over the same window.
+Fill beat during core reset                         Not accepted: ``fill_ready`` is low over the same window, one
+                                                    ``clk_fabric`` cycle later at both ends. A beat offered on the
+                                                    window's first edge is taken; after the reset the first beat
+                                                    is taken one cycle after the first write can be.
 Fill beat, AXI transfer during fabric reset         Not accepted: ready signals are low.
+START, ``ROW_CONTROL`` or ``RESULT_FLAGS`` write    The write acts.
+taken before a fabric reset begins, whose response
+the reset loses
 Fabric reset ends while the core is in reset        ``fill_ready`` stays low and core-domain writes answer
                                                     SLVERR until the core domain is out of reset.
 AXI read and write of one register on one edge      Order free: the read returns the old or the new value.

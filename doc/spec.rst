@@ -42,7 +42,8 @@ Both clocks come from one source and are edge-aligned: every rising edge of
 two clocks are ordinary synchronous paths of 1 ns and carry no exception or
 synchronizer. In the ``scan_shift`` mode both clocks run at 5.0 ns with
 ``test_mode`` and ``scan_en`` high. Every clock gate opens while ``scan_en`` or
-``test_mode`` is high.
+``test_mode`` is high. In functional use both are low; with ``scan_en`` low,
+``test_mode`` only opens the clock gates and leaves the function unchanged.
 
 Flip-flops have no asynchronous set or reset. ``rst_core_n`` and
 ``rst_fabric_n`` are active low and asynchronous at the pins. Each passes a
@@ -60,6 +61,10 @@ On release the order is reversed: ``core_reset`` ends first and the fabric side
 reopens on the first ``clk_fabric`` edge at least one cycle later. Each tile's
 ``rst_n`` is ``core_reset`` through one more register in the top, clocked by the
 free-running clock.
+
+At the pins, ``core_reset_early`` rises on the second ``clk_core`` edge that
+samples ``rst_core_n`` low and falls on the second that samples it high, and
+``core_reset`` falls one edge later.
 
 For the core-domain ports, the core domain is in reset from the first
 ``clk_core`` edge at which ``core_reset_early`` is high until the first edge at
@@ -90,10 +95,12 @@ A core reset alone (``rst_core_n`` low, ``rst_fabric_n`` high):
   reset: it is neither stored nor passed east, and ``stream_out_valid`` is low;
 * holds ``stream_in_credit`` and ``result_valid`` low while the core domain is
   in reset;
-* holds ``fill_ready`` low, and makes every AXI4-Lite write to a core-domain
-  register answer SLVERR with no effect, from the first ``clk_fabric`` edge
-  after ``core_reset_early`` rises until the first ``clk_fabric`` edge after
-  ``core_reset`` falls;
+* makes every AXI4-Lite write to a core-domain register answer SLVERR with no
+  effect, from the first ``clk_fabric`` edge after ``core_reset_early`` rises
+  until the first ``clk_fabric`` edge after ``core_reset`` falls;
+* holds ``fill_ready`` low over that window one ``clk_fabric`` cycle later at
+  both ends: a beat offered on the window's first edge is still taken, and is
+  handed to the core before its logic enters reset;
 * keeps the fabric-domain registers (job shape and slice table) and the
   contents of the banks.
 
@@ -293,6 +300,10 @@ each credit it holds, and starts with none after reset.
 
 After its core reset ends, a core waits 16 ``clk_core`` cycles and then returns
 its ``STREAM_DEPTH`` initial credits, one per cycle, as freed local entries.
+At the pins, the sender samples the first of them on the 20th ``clk_core``
+edge after the first edge that samples ``rst_core_n`` high, where the core can
+return a credit then (``ROW_CONTROL.last_core`` set, or an east credit
+received); otherwise the credits follow the east credits.
 The wait lets neighbours that leave reset up to 8 cycles apart all count every
 credit. The cores of a row and the row's stream source share one core reset,
 and its release must reach all of them within 8 cycles of each other. A
@@ -361,7 +372,9 @@ T9     result register, loaded when the vector is the last of its reduction
 ====== ======================================================================
 
 A vector captured in T0 at edge ``n`` gives its sum on ``sum_data`` in the
-cycle after edge ``n + 9``, unless ``hold`` intervenes.
+cycle after edge ``n + 9``, unless ``hold`` intervenes. ``rst_n`` clears every
+valid bit on the first edge that samples it low, so ``sum_valid`` is low from
+then.
 
 Stationary registers
 ^^^^^^^^^^^^^^^^^^^^
