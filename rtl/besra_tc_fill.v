@@ -171,7 +171,10 @@ module besra_tc_fill (
   end
 
   // STATUS
-  assign fill_busy = accept | handed | (count != 3'd0) | bank_write_pending;
+  // A beat counts from its fabric edge until the banks have it. The toggle and
+  // the core's copy differ for a cycle after the core reset clears the copy,
+  // so a hand-over counts only outside the core reset, as the buffer does.
+  assign fill_busy = accept | arrival | (count != 3'd0) | bank_write_pending;
 
   // ASSERTIONS
   buffer_room : assert property (@(posedge clk_core) disable iff (!rst_core_n || core_reset)

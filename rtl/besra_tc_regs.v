@@ -99,7 +99,10 @@ module besra_tc_regs #(
   assign write_flags = (axi_awaddr[11:5] == 7'd0) & (axi_awaddr[4:2] == WORD_RESULT_FLAGS);
   assign write_core = write_flags | write_low & ((axi_awaddr[4:2] == WORD_STATUS) | (axi_awaddr[4:2] == WORD_START) | (axi_awaddr[4:2] == WORD_ROW_CONTROL));
   assign start_request = write_low & (axi_awaddr[4:2] == WORD_START) & axi_wstrb[0] & axi_wdata[0];
-  assign start_pending = (start_toggle != start_seen);
+  // A START is pending while the toggle differs from the core's copy. The core
+  // reset clears the copy before the toggle can follow it, so the two are
+  // compared only while the core is open.
+  assign start_pending = ~core_closed & (start_toggle != start_seen);
   assign shape_invalid = (shape_vectors == 5'd0) | (shape_vectors > NUM_ACC) | (shape_slices == 5'd0) | (shape_reductions == 5'd0);
   assign start_refused = core_busy | start_pending | shape_invalid;
   assign slave_error = write_core & core_closed | start_request & start_refused;
