@@ -68,27 +68,34 @@ proc split_pass_wires {buffer layers target} {
 # design's limit is tightened for the split and set far above the library's
 # limits after it, which bind again. A half that the router then draws slow
 # again (364.5 ps on one layout) is split in the next round, up to
-# slew_rounds rounds, each routed and extracted anew.
+# slew_rounds rounds, each routed and extracted anew, and the wires are read
+# once more after the last round.
 set wire_slew_target 300                ;# ps, below the 320 ps limit
 set slew_rounds 3
-for {set round 1} {$round <= $slew_rounds} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-    set_max_transition $wire_slew_target [current_design]
-    with_output_to_variable slow { report_check_types -max_slew -violators -digits 1 }
-    set_max_transition 1e6 [current_design]
-    set slow_pins [regexp -all {\(VIOLATED\)} $slow]
-    set pass_pins [llength [pass_wire_pins $pass_slew_target]]
-    puts "slew: round $round, $slow_pins pins over $wire_slew_target ps, $pass_pins pass wire pins over $pass_slew_target ps"
-    if {$slow_pins == 0 && $pass_pins == 0} break
-    global_route -start_incremental
-    set_max_transition $wire_slew_target [current_design]
-    split_slow_wires $split_buffer $pass_layers
-    set_max_transition 1e6 [current_design]
-    split_pass_wires $split_buffer $pass_layers $pass_slew_target
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -droute_time_limit $eco_route_time_limit
+
+proc split_slew_rounds {rounds} {
+    global platform_dir wire_slew_target pass_slew_target split_buffer pass_layers eco_route_time_limit
+    for {set round 1} {1} {incr round} {
+        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+        set_max_transition $wire_slew_target [current_design]
+        with_output_to_variable slow { report_check_types -max_slew -violators -digits 1 }
+        set_max_transition 1e6 [current_design]
+        set slow_pins [regexp -all {\(VIOLATED\)} $slow]
+        set pass_pins [llength [pass_wire_pins $pass_slew_target]]
+        puts "slew: round $round, $slow_pins pins over $wire_slew_target ps, $pass_pins pass wire pins over $pass_slew_target ps"
+        if {($slow_pins == 0 && $pass_pins == 0) || $round > $rounds} break
+        global_route -start_incremental
+        set_max_transition $wire_slew_target [current_design]
+        split_slow_wires $split_buffer $pass_layers
+        set_max_transition 1e6 [current_design]
+        split_pass_wires $split_buffer $pass_layers $pass_slew_target
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -droute_time_limit $eco_route_time_limit
+    }
 }
+
+split_slew_rounds $slew_rounds
 
 # PORT BUDGETS ON EXTRACTED WIRES
 # The port delays count from the register nearest the mean clock arrival,
@@ -103,6 +110,13 @@ repair_routed_timing -rounds $eco_rounds -skip_design -setup_margin $eco_setup_m
     -hold_args $hold_repair_args \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -droute_time_limit $eco_route_time_limit]
+
+# SLOW WIRES AFTER THE REPAIR
+# The repair routes its changes again and mends only setup and hold. On one
+# layout a bank's write data wire came out of it at 410 ps by the flow's
+# extraction, 399 ps at SS by sign-off's, after rounds whose last split was
+# never read back. The same rounds run once more on the repaired layout.
+split_slew_rounds $slew_rounds
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
