@@ -509,13 +509,13 @@ cluster's tie net ``spare_NNN_lo``.
 Level        Clusters Where
 ============ ======== ====================================================
 each tile    30       a 5 x 6 grid over the core
-top          151      102 over the band, 16 along each edge strip, and 17
+top          147      102 over the band, 16 along each edge strip, and 13
                       more beside the register file, the control, the
                       scheduler and the result drain
 ============ ======== ====================================================
 
 No logic cell stands more than 14 um from a spare of each kind (12.9 um in
-the tile and 12.8 um in the top at placement, ``check-floorplan-*``). Every
+the tile and 12.7 um in the top at placement, ``check-floorplan-*``). Every
 gate input and flop D is tied to its cluster's tie cell, and every gate
 output is open; gates, ties and tie nets are ``dont_touch``. The spare flops
 hang on leaf buffers of their own clock's tree (9.7 um away on average in the

@@ -649,8 +649,8 @@ tie         ``TIELOx1_ASAP7_75t_R``  none; drives the cluster's tie net
 Level    Clusters Where                                    Cells   Area (um2)
 ======== ======== ======================================== ======= ==========
 tile     30       core, 5 x 6 grid                         270     32.4
-top      151      band 102 and 8 dense, north strip 16,    1,510   218.0
-                  south strip 16 and 9 dense
+top      147      band 102 and 7 dense, north strip 16,    1,470   212.2
+                  south strip 16 and 6 dense
 ======== ======== ======================================== ======= ==========
 
 Placement
@@ -710,11 +710,11 @@ TT against 5.25 nW, from Liberty's state average), so the spares are RVT.
 ========================= ============ ============ ==============
 Figure                    Tile         Top          1,024 cores
 ========================= ============ ============ ==============
-clusters                  30 (x 8)     151          400,384
-area, um2                 32.4 (x 8)   218.0        0.489 mm2
-share of the cell area    1.2%         2.8%
-leakage at TT, nW         16.3 (x 8)   102.4        0.24 mW
-leakage at SS, nW         225 (x 8)    1,411        3.3 mW
+clusters                  30 (x 8)     147          396,288
+area, um2                 32.4 (x 8)   212.2        0.483 mm2
+share of the cell area    1.2%         2.7%
+leakage at TT, nW         16.3 (x 8)   99.7         0.24 mW
+leakage at SS, nW         225 (x 8)    1,374        3.2 mW
 ========================= ============ ============ ==============
 
 Sizes and margins

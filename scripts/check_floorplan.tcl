@@ -282,9 +282,9 @@ if {$level eq "besra_tile"} {
 } elseif {$level eq "besra_tc"} {
     # Spare cells: clusters by region, the flops of a cluster with their
     # clocks, and all spare cells
-    set spare_clusters {band 102 band_dense 8 north 16 south 16 south_dense 9}
+    set spare_clusters {band 102 band_dense 7 north 16 south 16 south_dense 6}
     set spare_flops {flop_core clk_core flop_fabric clk_fabric}
-    set spare_total 1510
+    set spare_total 1470
 
     set die_width [microns [$die dx]]
     set die_height [microns [$die dy]]
