@@ -9,17 +9,19 @@ result port and AXI4-Lite slave on the north and south edges. The ports and
 registers are given in the Besra-TC interface, and the behaviour in the
 Besra-TC specification.
 
-Release 1.5 (commit 9af9228) is a new base layout of both levels: the
-function of release 1.4 (``RESULT_FLAGS`` and ``REVISION``, made there as
-ECO 1) is in the RTL, and both levels carry spare cells (Spare cells). Pins,
-pin order, outline and layers are release 1.4's. These notes give release
-1.5's spare cells, scan chains and hand-off files (Hand-off folder, Release
-1.5), and the README its timing, clocks and power, all from the release run
-of commit 9af9228 (runs 25 and 26 of the run table) and the project's checks
-in that run. The other figures were not measured again on release 1.5 unless
+Release 1.6 (commit 8b03007) mends ``STATUS`` in a core reset (the
+interface's Registers). Its tile is release 1.5's, byte for byte; its top is
+laid out again inside release 1.5's outline, pins, pin order and layers.
+Release 1.5 (commit 9af9228) was a new base layout of both levels with the
+function of release 1.4 (``RESULT_FLAGS`` and ``REVISION``) in the RTL and
+spare cells at both levels (Spare cells). These notes give release 1.6's
+spare cells, scan chains and hand-off files (Hand-off folder, Release 1.6),
+and the README its timing, clocks and power, all from the release run of
+commit 8b03007 (runs 27 and 28 of the run table) and the project's checks in
+that run. The other figures were not measured again on release 1.6 unless
 they name it; they come from release 1.3 (runs 21 and 22, commit fcced76,
 ``runs/integration_figures.txt``), and pin figures from the top's LEF view
-and final DEF, which release 1.5 keeps. Release 1.2's figures are in the
+and final DEF, which release 1.6 keeps. Release 1.2's figures are in the
 README and ``runs/release_1_2.rst``.
 
 Rows of cores
@@ -332,27 +334,27 @@ Port              Width  Use
 ================= ====== ============================================
 
 All scan ports are on the north edge. In the ``scan_shift`` mode both clocks
-run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. The 41,971
+run at 5.0 ns (200 MHz) with ``scan_en`` and ``test_mode`` high. The 41,963
 scan flops, the spare flops among them, form 40 chains, planned as the
 specification's Scan section gives them. Each tile chain holds the tile's
-962 or 963 flops and then 98 to 100 of the top's ``clk_core`` flops, chains
+962 or 963 flops and then 98 or 99 of the top's ``clk_core`` flops, chains
 32 to 38 hold 1,061 or 1,062 of the top's ``clk_core`` flops, and chain 39
-holds the 584 ``clk_fabric`` flops. Every chain is clocked by one clock, and
+holds the 580 ``clk_fabric`` flops. Every chain is clocked by one clock, and
 no chain needs a lock-up latch.
 
-================================= ============= ============= =============
-Chains                            Release 1.3   Release 1.4   Release 1.5
-================================= ============= ============= =============
-tile chains (0 to 31)             1,051         1,051 - 1,052 1,061 - 1,062
-top's ``clk_core`` chains (32-38) 1,051 - 1,052 1,051 - 1,052 1,061 - 1,062
-``clk_fabric`` chain (39)         430           433           584
-shift cycles a pattern            1,052         1,052         1,062
-================================= ============= ============= =============
+================================= ============= ============= ============= =============
+Chains                            Release 1.3   Release 1.4   Release 1.5   Release 1.6
+================================= ============= ============= ============= =============
+tile chains (0 to 31)             1,051         1,051 - 1,052 1,061 - 1,062 1,061
+top's ``clk_core`` chains (32-38) 1,051 - 1,052 1,051 - 1,052 1,061 - 1,062 1,061 - 1,062
+``clk_fabric`` chain (39)         430           433           584           580
+shift cycles a pattern            1,052         1,052         1,062         1,062
+================================= ============= ============= ============= =============
 
 The columns are from ``make check-scan-shift`` on the final netlists of the
-whole runs of each release (runs 21 and 22, 23 and 24, 25 and 26), which
-shifts every chain with 0 wrong bits (40 of 40 chains, 41,971 of 41,971 flops in
-release 1.5). ECO 1 put its three ``clk_core`` flops on three of the
+whole runs of each release (runs 21 and 22, 23 and 24, 25 and 26, 27 and
+28), which shifts every chain with 0 wrong bits (40 of 40 chains, 41,963 of
+41,963 flops in release 1.6). ECO 1 put its three ``clk_core`` flops on three of the
 shortest chains and its three ``clk_fabric`` flops on chain 39. The chains
 are stitched again along the clock tree after it is built; each chain keeps
 its ends, its length and its ports. The kit's scan flops have only an
@@ -518,10 +520,10 @@ No logic cell stands more than 14 um from a spare of each kind (12.9 um in
 the tile and 12.7 um in the top at placement, ``check-floorplan-*``). Every
 gate input and flop D is tied to its cluster's tie cell, and every gate
 output is open; gates, ties and tie nets are ``dont_touch``. The spare flops
-hang on leaf buffers of their own clock's tree (9.7 um away on average in the
+hang on leaf buffers of their own clock's tree (10.2 um away on average in the
 top and 12.7 um in the tile, ``scripts/spare_leaves.py`` on the final
 layouts) and sit on the scan chains, so the chains count them (Scan). The
-spares add 477 um2 and about 0.23 uW of leakage at TT to a core.
+spares add 471 um2 and about 0.23 uW of leakage at TT to a core.
 
 Hand-off folder
 ---------------
@@ -563,6 +565,40 @@ File                            What it is for                                 M
 ``besra_tile/besra_tile_*.lib`` the tile's port timing at SS, TT and FF        the tile's views stage; held to the routed
                                                                                tile by ``make check-liberty-ports``
 =============================== ============================================== ===========================================
+
+Release 1.6
+^^^^^^^^^^^
+
+The release run of release 1.6 (commit 8b03007) built the folder from runs
+27 and 28. The tile's files and the macro's LEF are release 1.5's, byte for
+byte; the top's GDS, netlist, parasitics, Liberty views and SDCs changed
+with its new layout (checksums shortened to 16 digits; the full ones are in
+``SHA256SUMS``). The hand-off SDCs give the project's port slacks within
+0.000 ps on all 4,924 of them, and the tile cell in the macro's GDS holds
+9,452,873 shapes, as in release 1.5::
+
+    handoff_sdc: PASS largest difference 0.000 ps over 4924 port slacks of 2 modes at SS (at most 0.01 ps), 0 faults, 118 s
+
+==================================== ======= ==================== ====================
+File                                 Status  Release 1.6 sha256   Release 1.5 sha256
+==================================== ======= ==================== ====================
+``besra_tc/besra_tc.gds``            changed 9ca643bd2d683782...  df73658986b35885...
+``besra_tc/besra_tc.lef``            same    434fe4a91f724cdf...  434fe4a91f724cdf...
+``besra_tc/besra_tc.v``              changed ab0aed75292a69e6...  6d2387b087694c13...
+``besra_tc/besra_tc_FF.spef``        changed 2f5a30c26a19e1b7...  856ad4752b9be685...
+``besra_tc/besra_tc_SS.spef``        changed 2f5a30c26a19e1b7...  856ad4752b9be685...
+``besra_tc/besra_tc_TT.spef``        changed 2f5a30c26a19e1b7...  856ad4752b9be685...
+``besra_tc/besra_tc_ff.lib``         changed 7878afc07a4ca4d2...  dcf28ad2ca00767f...
+``besra_tc/besra_tc_func.sdc``       changed 1ba249d66e5beb49...  e15829cf6586c965...
+``besra_tc/besra_tc_scan_shift.sdc`` changed 53cd47618aefba13...  18957f31f04e0d7c...
+``besra_tc/besra_tc_ss.lib``         changed 78595b386b86b25e...  90d0fa1d910d7605...
+``besra_tc/besra_tc_tt.lib``         changed 84aa43031c9bdb89...  8b73c06f7ae36193...
+``besra_tile/besra_tile.gds``        same    f007fa90b2009e9b...  f007fa90b2009e9b...
+``besra_tile/besra_tile.lef``        same    e7c2327a97604a98...  e7c2327a97604a98...
+``besra_tile/besra_tile_ff.lib``     same    64ca5478141a2e56...  64ca5478141a2e56...
+``besra_tile/besra_tile_ss.lib``     same    f4874afbf4ad263c...  f4874afbf4ad263c...
+``besra_tile/besra_tile_tt.lib``     same    41465d14ac8bcd9a...  41465d14ac8bcd9a...
+==================================== ======= ==================== ====================
 
 Release 1.5
 ^^^^^^^^^^^

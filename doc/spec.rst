@@ -587,21 +587,21 @@ Every flop is a scan flop, and the banks are not scanned. In the ``scan_shift``
 mode both clocks run at 5.0 ns from one source with ``test_mode`` and
 ``scan_en`` high, and every clock gate is open.
 
-The 41,971 scan flops form 40 chains, the spare flops of both levels
+The 41,963 scan flops form 40 chains, the spare flops of both levels
 included (Spare cells). Each tile keeps its four chains and their pins. At
 the top, each tile chain is followed by a segment of the top's own
 ``clk_core`` flops, and the remaining ``clk_core`` flops form chains 32 to
-38. The 584 ``clk_fabric`` flops form chain 39 alone.
+38. The 580 ``clk_fabric`` flops form chain 39 alone.
 
 ========== ============================ =====================================
 Chains     Ports                        Flops
 ========== ============================ =====================================
 0 to 31    ``scan_in[4t+3:4t]``, tile t the tile's chain (962 or 963) and a
                                         segment of the top's ``clk_core``
-                                        flops (98 to 100)
+                                        flops (98 or 99)
 32 to 38   ``scan_in[38:32]``           the top's ``clk_core`` flops, 1,061
                                         or 1,062
-39         ``scan_in[39]``              the top's ``clk_fabric`` flops (584)
+39         ``scan_in[39]``              the top's ``clk_fabric`` flops (580)
 ========== ============================ =====================================
 
 ``scan_out`` is numbered as ``scan_in``. The 39 ``clk_core`` chains differ in

@@ -35,6 +35,8 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 24    besra_tc   ECO 1, final     +26.2   0        +2.6    0        0     42,721   7,646.2   eco_1.rst
 25    besra_tile sign-off, final  +71.0   0        +9.2    0        0     16,691   2,809.1   besra_tile_signoff.txt
 26    besra_tc   sign-off, final  +57.3   0        +1.6    0        0     44,552   7,674.2   besra_tc_signoff.txt
+27    besra_tile sign-off, final  +71.0   0        +9.2    0        0     16,691   2,809.1   besra_tile_signoff.txt
+28    besra_tc   sign-off, final  +69.8   0        +1.4    0        0     44,432   7,720.4   besra_tc_signoff.txt
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -81,3 +83,10 @@ checkout of commit 9af9228 with an empty build folder
 (``release_1_5_run.txt``, ``release_1_5.rst``). The console excerpts of rows
 21 and 22 were replaced by those of rows 25 and 26; commit fcced76 holds
 them.
+
+Rows 27 and 28 are release 1.6, the mended ``STATUS`` on a new layout of
+the top: one ``make signoff`` from a clean checkout of commit 8b03007 with
+an empty build folder (``release_1_6_run.txt``, ``release_1_6.rst``). Row 27
+is the tile's whole run on the rebuilt tile, byte for byte the layout of row
+25. The console excerpts of rows 25 and 26 were replaced by those of rows 27
+and 28; commit 01cd81f holds them.

@@ -1,18 +1,18 @@
 name,figure,value
 besra_tc,bench_vectors_per_cycle,1
-besra_tc,cell_area_um2,7674.18
+besra_tc,cell_area_um2,7720.36
 besra_tc,core_area_um2,60057.3
 besra_tc,die_area_um2,60547.1
 besra_tc,excepted_endpoints,8
 besra_tc,exceptions,6
-besra_tc,hold_slack_ns,0.001557
+besra_tc,hold_slack_ns,0.001378
 besra_tc,max_delays_ns,1
 besra_tc,period_ns,1
-besra_tc,power_mw,82.5761
-besra_tc,setup_slack_ns,0.057323
-besra_tc,synth_cells,26258
-besra_tc,timed_endpoints,53140
-besra_tc,wire_length_um,949370
+besra_tc,power_mw,83.7113
+besra_tc,setup_slack_ns,0.069776
+besra_tc,synth_cells,26273
+besra_tc,timed_endpoints,53124
+besra_tc,wire_length_um,1.01327e+06
 besra_tc_eco1,bench_vectors_per_cycle,1
 besra_tc_eco1,cell_area_um2,7646.2
 besra_tc_eco1,core_area_um2,60057.3
