@@ -197,6 +197,9 @@ Fabric reset ends while the core is in reset        ``fill_ready`` stays low and
 AXI read and write of one register on one edge      Order free: the read returns the old or the new value.
 ``STATUS`` read just after START or a fill beat     Shows them after the delay stated for ``STATUS``, and may show
                                                     the state before if read earlier.
+Vectors sent before START                           Held in the ingress FIFO, with no credit returned for them, until
+                                                    a START; that job takes them in stream order, also when a core
+                                                    reset ended the job before it in the middle of a slice.
 Vector on ``stream_in_`` during core reset          Dropped: neither stored nor passed east.
 Credits in flight across a core reset               Lost; both counts restart, the sender restarts from zero, and
                                                     initial credits follow 16 cycles after the reset ends.

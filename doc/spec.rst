@@ -267,6 +267,13 @@ operand and adds it into its accumulator ``j``. Slice 0 of a reduction starts
 from +0. After slice ``S-1`` the accumulator is the tile's result for vector
 ``j``.
 
+The vectors of a job may be sent before its START, as far as the sender's
+credits allow. They wait in the ingress FIFO, and the job that starts next
+takes them in stream order: no vector leaves the FIFO while no job runs, so
+none of them returns a credit before the START. A core reset empties the
+FIFO; the first job after it takes the vectors that arrive after the reset,
+wherever the job that the reset ended had stopped in its slice.
+
 A job consumes ``R * S * V`` vectors and gives ``R * V`` result beats, in the
 order of ``p`` and then ``j``. Beat ``(p, j)`` carries tile ``t``'s result at
 ``result_data[32t+31:32t]``, and ``result_last`` is high on beat ``(R-1, V-1)``.

@@ -1,0 +1,1 @@
+tb/besra_restart_tb.sv
