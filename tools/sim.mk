@@ -23,8 +23,9 @@ ROW_TESTS ?= row row_skew row_fabric_reset
 # command builds the bench without them.
 BENCH_DEFINES ?= +define+BENCH_INTERNAL_CHECKS
 FAULTS := $(notdir $(patsubst %/,%,$(wildcard tests/faults/*/)))
+MUTANTS := $(notdir $(patsubst %/,%,$(wildcard tests/mutants/*/)))
 
-.PHONY: bench bench-verilator row-test reset-x-test bench-faults sim-clean FORCE
+.PHONY: bench bench-verilator row-test reset-x-test restart-test mutant-faults bench-faults sim-clean FORCE
 FORCE:
 
 $(SIM_BUILD)/rtl.f: FORCE
@@ -109,6 +110,48 @@ $(SIM_BUILD)/reset_x/reset_x.status: $(SIM_BUILD)/rtl.f FORCE
 reset-x-test: $(SIM_BUILD)/reset_x/reset_x.status
 	$(call summary,$^)
 
+# RESTART BENCH
+# Vectors sent ahead of START, after power-up, after core resets that cut a slice and after a job that ended: one run
+# in four states and one from a random two-state start of the design.
+RESTART_POPPY := poppy sim -f $(SIM_BUILD)/rtl.f -f tb/models.f -f tb/besra_restart_tb.f --top besra_restart_tb --threads 1 \
+                 --build-threads 1 --timescale 1ns/1ps
+POPPY_ARGS_restart_random := --two-state=random:$(SIM_SEED) --two-state-module besra_tc
+
+$(SIM_BUILD)/restart/%.status: $(SIM_BUILD)/rtl.f FORCE
+	@mkdir -p $(dir $@)
+	@start=$$(date +%s.%N); \
+	$(RESTART_POPPY) --seed $(SIM_SEED) $(POPPY_ARGS_restart_$*) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(@:.status=.log) 2>&1; \
+	code=$$?; $(call verdict,$(@:.status=.log),restart_$*,poppy,$$start)
+
+restart-test: $(SIM_BUILD)/restart/four_state.status $(SIM_BUILD)/restart/random.status
+	$(call summary,$^)
+
+# RTL MUTANTS
+# Each folder of tests/mutants holds one RTL fault (patch, for patch -p1 on a copy of rtl/), the bench that must catch
+# it (bench: restart) and a piece of the message that the run must print (expect) before it ends in BENCH FAIL. The
+# run starts the design from random two-state values, so that no unknown value stands in for the message.
+$(SIM_BUILD)/mutants/%.status: $(SIM_BUILD)/rtl.f FORCE
+	@rm -rf $(SIM_BUILD)/mutants/$* && mkdir -p $(SIM_BUILD)/mutants/$*
+	@cp -r rtl $(SIM_BUILD)/mutants/$*/rtl; \
+	if ! (cd $(SIM_BUILD)/mutants/$* && patch -s -p1 < $(CURDIR)/tests/mutants/$*/patch); then \
+	    echo FAIL > $@; echo "FAIL mutant $*: the patch does not apply"; exit 0; fi; \
+	if cmp -s rtl/$$(sed -n 's|^+++ b/rtl/||p' tests/mutants/$*/patch) \
+	    $(SIM_BUILD)/mutants/$*/rtl/$$(sed -n 's|^+++ b/rtl/||p' tests/mutants/$*/patch); then \
+	    echo FAIL > $@; echo "FAIL mutant $*: the patch changed nothing"; exit 0; fi; \
+	sed 's|^rtl/|$(SIM_BUILD)/mutants/$*/rtl/|' $(SIM_BUILD)/rtl.f > $(SIM_BUILD)/mutants/$*/rtl.f; \
+	bench=$$(cat tests/mutants/$*/bench); \
+	poppy sim -f $(SIM_BUILD)/mutants/$*/rtl.f -f tb/models.f -f tb/besra_$${bench}_tb.f --top besra_$${bench}_tb --threads 1 \
+	    --build-threads 1 --timescale 1ns/1ps --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module besra_tc \
+	    +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/mutants/$*.log 2>&1; \
+	if grep -q 'BENCH FAIL' $(SIM_BUILD)/mutants/$*.log && grep -qF "$$(cat tests/mutants/$*/expect)" $(SIM_BUILD)/mutants/$*.log; \
+	then echo PASS > $@; echo "PASS mutant $* is caught: $$(grep -m 1 -F "$$(cat tests/mutants/$*/expect)" $(SIM_BUILD)/mutants/$*.log)"; \
+	else echo FAIL > $@; echo "FAIL mutant $* is not caught"; grep -m 3 'ERROR\|BENCH' $(SIM_BUILD)/mutants/$*.log | sed 's/^/     /'; fi
+
+mutant-faults: $(foreach mutant,$(MUTANTS),$(SIM_BUILD)/mutants/$(mutant).status)
+	@if [ -z "$(MUTANTS)" ]; then echo "no mutant in tests/mutants"; exit 1; fi
+	$(call summary,$^)
+
 # FAULTS
 # Each folder of tests/faults names a case (case), edits one of its files (file, with the sed script sed) and gives
 # the plusargs of a run that must end in BENCH FAIL with the text in expect.
@@ -127,4 +170,5 @@ bench-faults: $(foreach fault,$(FAULTS),$(SIM_BUILD)/faults/$(fault).status)
 	$(call summary,$^)
 
 sim-clean:
-	rm -rf $(SIM_BUILD)/poppy $(SIM_BUILD)/verilator $(SIM_BUILD)/row $(SIM_BUILD)/reset_x $(SIM_BUILD)/faults
+	rm -rf $(SIM_BUILD)/poppy $(SIM_BUILD)/verilator $(SIM_BUILD)/row $(SIM_BUILD)/reset_x $(SIM_BUILD)/restart \
+	    $(SIM_BUILD)/mutants $(SIM_BUILD)/faults
