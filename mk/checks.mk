@@ -204,7 +204,7 @@ view-hold-ends:
 # threads; every check runs even after one has failed.
 checks:
 	@failed=""; \
-	for check in $(addprefix check-,$(PROJECT_CHECKS)) reset-x-test; do \
+	for check in $(addprefix check-,$(PROJECT_CHECKS)) reset-x-test restart-test mutant-faults; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \

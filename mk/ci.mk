@@ -1,6 +1,7 @@
 # LANDING CHECKS
-# The model's checks and the four-state reset run first; the function checks
-# of both levels then run beside the tile's flow through global placement.
+# The model's checks, the four-state reset run, the restart bench and the RTL
+# mutant runs come first; the function checks of both levels then run beside
+# the tile's flow through global placement.
 # Every step stops the landing when it fails.
 CI_OUT := build/signoff/ci
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -11,7 +12,7 @@ ci: ci-model
 	$(MAKE) -j4 ci-function-tile ci-function-top ci-layout
 	@echo "ci: all landing checks passed"
 
-ci-model: model-test cases-check reset-x-test
+ci-model: model-test cases-check reset-x-test restart-test mutant-faults
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/besra_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/tile_function

@@ -120,3 +120,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after the floorplan and its chains stitched after global placement, with a segment of them behind each tile chain"
+
+# BENCHES
+# The restart bench sends the vectors of a job ahead of its START: after
+# power-up, after core resets that cut a slice at each vector and after a job
+# that ended. It counts for coverage and mutants beside the locked bench.
+[[extra_bench]]
+top = "besra_restart_tb"
+files = ["tb/besra_restart_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# FAULTS
+# The RTL fault of tests/mutants/start_inverted, planted in a copy of the
+# project: the vector sequence runs without a job, and the restart bench must
+# see entries leave the ingress FIFO ahead of START.
+[[fault]]
+name = "start_inverted"
+patch = "tests/mutants/start_inverted/patch"
+command = "make restart-test"
+says = "entries left the ingress FIFO with no job running"
