@@ -37,6 +37,8 @@ Run   Level      Stage            WNS ps  TNS ps   Hold ps Overflow DRC   Cells 
 26    besra_tc   sign-off, final  +57.3   0        +1.6    0        0     44,552   7,674.2   besra_tc_signoff.txt
 27    besra_tile sign-off, final  +71.0   0        +9.2    0        0     16,691   2,809.1   besra_tile_signoff.txt
 28    besra_tc   sign-off, final  +69.8   0        +1.4    0        0     44,432   7,720.4   besra_tc_signoff.txt
+29    besra_tile sign-off, final  +71.0   0        +9.2    0        0     16,691   2,809.1   besra_tile_signoff.txt
+30    besra_tc   sign-off, final  +69.8   0        +1.4    0        0     44,432   7,720.4   besra_tc_signoff.txt
 ===== ========== ================ ======= ======== ======= ======== ===== ======== ========= ==========================
 
 Synthesis slack is the synthesis tool's own estimate (ideal clocks, wires by
@@ -90,3 +92,11 @@ an empty build folder (``release_1_6_run.txt``, ``release_1_6.rst``). Row 27
 is the tile's whole run on the rebuilt tile, byte for byte the layout of row
 25. The console excerpts of rows 25 and 26 were replaced by those of rows 27
 and 28; commit 01cd81f holds them.
+
+Rows 29 and 30 are release 1.7, release 1.6's RTL and layouts with the
+restart bench counted beside the locked bench and the start_inverted fault
+planted by the top's run: one ``make signoff`` from a clean checkout of
+commit 743b62e with an empty build folder (``release_1_7_run.txt``,
+``release_1_7.rst``). Both layouts are those of rows 27 and 28, byte for
+byte. The console excerpts of rows 27 and 28 were replaced by those of rows
+29 and 30; commit 59edc1f holds them.
