@@ -36,7 +36,11 @@ PASS every step ran and passed, and the hand-off folder is built`` at
 
 The landing checks (``.ci/run``) passed on a clean clone of commit 743b62e
 with an empty HOME, from 15:56:07 to 16:14:59 (19 minutes), the restart
-bench and the mutant run among them.
+bench and the mutant run among them. They ran beside the release run's
+checks step, whose idle power check took 2,204 s against release 1.6's
+1,574 s; the run's 200 minutes against release 1.6's 143 include that, and
+how much of it comes from the restart bench's share of the top's mutants
+check (2,502 s against 2,212 s) was not measured apart.
 
 ``--release`` was not run on release 1.7. Its layouts are release 1.6's,
 whose ``--release`` runs passed at both levels (``besra_tile_release_1_6.txt``,
